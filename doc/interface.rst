@@ -25,7 +25,7 @@ Port               Width  Dir   Edge  Function
 ``m_axis_tdata``   64     out   east  four result voxels, or a status word
 ``scan_en``        1      in    west  scan shift enable
 ``test_mode``      1      in    west  test mode, disables the SRAMs
-``scan_in``        TILES  in    west  scan chain inputs, one chain per tile column
+``scan_in``        TILES  in    west  scan chain inputs, one chain through each tile
 ``scan_out``       TILES  out   west  scan chain outputs
 =================  =====  ====  ====  ==================================================
 
@@ -97,7 +97,7 @@ Bits     Field
 31:16    layer-two segments: layer-two segments completed
 15:8     packet errors, saturating at 255
 7:4      0
-3        busy: a brick is being computed
+3        busy: from the start of a brick's first step to the end of its last
 2        input open: a brick has received some but not all of its planes
 1        weights valid
 0        configuration valid
@@ -136,7 +136,10 @@ Packet errors
 -------------
 
 The decoder never stalls on a malformed input. Each case below adds one to
-the packet error count and is dropped as stated.
+the packet error count, once for the packet however many beats are dropped
+after it, and is dropped as stated. The weights count as invalid from the
+moment a weights header is accepted until its last beat, and a plane packet
+that ends in an error opens no brick.
 
 ==================================================  ============================================
 Case                                                Outcome

@@ -127,7 +127,9 @@ layer two to layer three          24
 layer three to next layer one     32
 ================================  ======
 
-With every input plane present in time, a full step therefore takes
+The same gaps apply where a step leaves out a layer: 24 cycles between two
+layers of one step, and 32 cycles from the last tap of a step to the first
+tap of the next. With every input plane present in time, a full step takes
 ``700 + 4536 + 864 + 24 + 24 + 32 = 6180`` cycles with 16 tiles, and output
 planes leave 6,180 cycles apart. This interval is the figure
 ``plane_cycles`` of the sustained workload. A step waits before layer one

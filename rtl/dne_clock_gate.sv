@@ -1,0 +1,15 @@
+module dne_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L icg (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+endmodule
