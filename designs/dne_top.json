@@ -16,6 +16,7 @@
     "rtl/dne_weight_broadcast.sv",
     "rtl/dne_output_collector.sv",
     "rtl/dne_spine_stage.sv",
+    "rtl/dne_read_bus.sv",
     "rtl/dne_top.sv"
   ],
   "inc": [],
