@@ -43,7 +43,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/dne_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": ["fakeram7_256x256", "dne_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/dne_top.tcl", "sdc": ["flow/sdc/dne_top.sdc"]},
   "goal": {"figure": "bench_row_cycles", "claimed": 216},

@@ -193,8 +193,13 @@ module dne_packet_decoder (
 
   // word assembly, beat 120 of a plane fills word 30 alone
   always_ff @(posedge clk) begin
-    if (in_payload & (beat[1:0] != 2'd3)) begin
-      assembly[64 * beat[1:0] +: 64] <= in_data;
+    if (in_payload) begin
+      case (beat[1:0])
+        2'd0: assembly[63:0] <= in_data;
+        2'd1: assembly[127:64] <= in_data;
+        2'd2: assembly[191:128] <= in_data;
+        default: ;
+      endcase
     end
   end
 
