@@ -114,7 +114,15 @@ module dne_output_collector #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue_tap & issue_last) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        queue_layer[e] <= '0;
+        queue_run[e] <= '0;
+        queue_segment[e] <= '0;
+        queue_slot[e] <= '0;
+        queue_last[e] <= 1'b0;
+      end
+    end else if (issue_tap & issue_last) begin
       queue_layer[queue_write] <= issue_layer;
       queue_run[queue_write] <= issue_run;
       queue_segment[queue_write] <= segment;

@@ -34,7 +34,7 @@ module dne_spine_stage #(
   logic [255:0]             drive_weights;
   logic                     drive_clk;
 
-  // drive register, the only logic between the select and the tile pins
+  // drive register, with nothing after it on the way to the tile pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drive_valid <= 1'b0;

@@ -78,11 +78,11 @@ module dne_window_builder #(
     return 8'(54 * 32'(slot));
   endfunction
 
-  logic        one;
-  logic        two;
-  logic        three;
+  logic        layer_one;
+  logic        layer_two;
+  logic        layer_three;
 
-  // layer one reads, one segment ahead
+  // layer-one reads, one segment ahead
   logic [4:0]  read_index;
   logic [3:0]  row;
   logic [1:0]  row_word;
@@ -90,6 +90,7 @@ module dne_window_builder #(
   logic [1:0]  row_dy;
   logic [9:0]  row_start;
   logic [2:0]  row_slot;
+  logic        row_needed;
   logic        row_read;
 
   // window targets of layers two and three
@@ -98,7 +99,7 @@ module dne_window_builder #(
   logic [8:0]  target_base;
   logic [4:0]  target_segment;
   logic        group_read;
-  logic        group_to_x;
+  logic        group_direct;
   logic [1:0]  group;
   logic [3:0]  group_window;
   logic [8:0]  group_base;
@@ -115,6 +116,8 @@ module dne_window_builder #(
   logic [7:0]  l2_address_next [4];
   logic [2:0]  l3_read_next;
   logic [6:0]  bus_select_next [3];
+  logic [7:0]  two_address [4];
+  logic [7:0]  three_read_address;
 
   // residual reads
   logic        residual_read;
@@ -122,58 +125,57 @@ module dne_window_builder #(
   logic [2:0]  residual_slot;
   logic        copy;
 
-  // stage one
-  logic        s1_row_load;
-  logic [3:0]  s1_row;
-  logic [1:0]  s1_word;
-  logic [3:0]  s1_offset;
-  logic        s1_group_load;
-  logic        s1_group_to_x;
-  logic [1:0]  s1_group;
-  logic [6:0]  s1_bus_select [3];
-  logic [6:0]  s2_bus_select [3];
-  logic [7:0]  l2_address_unpacked [4];
-  logic [7:0]  l3_address_common;
-  logic        s1_residual_load;
-  logic        s1_residual_word;
-  logic [3:0]  s1_residual_offset;
-  logic        s1_copy;
-  logic        s1_tap;
-  logic        s1_first;
-  logic        s1_last;
-  logic [1:0]  s1_layer;
-  logic [4:0]  s1_shift;
-  logic [2:0]  s1_cycle;
-  logic [2:0]  s1_sub;
-  logic [4:0]  s1_x;
+  // commands of the reads in flight
+  logic        issued_row_load;
+  logic [3:0]  issued_row;
+  logic [1:0]  issued_word;
+  logic [3:0]  issued_offset;
+  logic        issued_group_load;
+  logic        issued_group_direct;
+  logic [1:0]  issued_group;
+  logic [6:0]  issued_bus_select [3];
+  logic        issued_residual_load;
+  logic        issued_residual_word;
+  logic [3:0]  issued_residual_offset;
+  logic        issued_copy;
+  logic [3:0]  issued_amount;
+  logic        issued_tap;
+  logic        issued_first;
+  logic        issued_last;
+  logic [1:0]  issued_layer;
+  logic [4:0]  issued_shift;
+  logic [2:0]  issued_cycle;
+  logic [2:0]  issued_sub;
+  logic [4:0]  issued_x;
 
-  // stage two
-  logic        s2_row_load;
-  logic [3:0]  s2_row;
-  logic [1:0]  s2_word;
-  logic [3:0]  s2_offset;
-  logic        s2_group_load;
-  logic        s2_group_to_x;
-  logic [1:0]  s2_group;
-  logic        s2_residual_load;
-  logic        s2_residual_word;
-  logic [3:0]  s2_residual_offset;
-  logic        s2_copy;
-  logic        s2_tap;
-  logic        s2_first;
-  logic        s2_last;
-  logic [1:0]  s2_layer;
-  logic [4:0]  s2_shift;
-  logic [2:0]  s2_cycle;
-  logic [2:0]  s2_sub;
-  logic [4:0]  s2_x;
+  // commands of the read data that lands next
+  logic        landing_row_load;
+  logic [3:0]  landing_row;
+  logic [1:0]  landing_word;
+  logic [3:0]  landing_offset;
+  logic [6:0]  landing_bus_select [3];
+  logic        landing_group_load;
+  logic        landing_group_direct;
+  logic [1:0]  landing_group;
+  logic        landing_residual_load;
+  logic        landing_residual_word;
+  logic [3:0]  landing_residual_offset;
+  logic        landing_copy;
+  logic [3:0]  landing_amount;
+  logic        landing_tap;
+  logic        landing_first;
+  logic        landing_last;
+  logic [1:0]  landing_layer;
+  logic [4:0]  landing_shift;
+  logic [2:0]  landing_cycle;
+  logic [2:0]  landing_sub;
+  logic [4:0]  landing_x;
 
-  // stage three, the select
+  // select of the coming tap
   logic [6:0]  select_one;
   logic [5:0]  select_feature;
   logic [TILES-1:0] wrap;
 
-  logic [3:0]  amount;
   logic [255:0] rotate_1;
   logic [255:0] rotate_2;
   logic [255:0] rotate_4;
@@ -190,9 +192,9 @@ module dne_window_builder #(
   logic [15:0] current_field [FIELDS];
   logic [63:0] gathered [POSITIONS];
 
-  assign one = issue_layer == 2'd1;
-  assign two = issue_layer == 2'd2;
-  assign three = issue_layer == 2'd3;
+  assign layer_one = issue_layer == 2'd1;
+  assign layer_two = issue_layer == 2'd2;
+  assign layer_three = issue_layer == 2'd3;
 
   // layer-one row words: three read slots a row, rows in order
   always_comb begin
@@ -203,8 +205,8 @@ module dne_window_builder #(
     row_dy = 2'(row % 4'd3);
     row_start = 10'(next_base) + 10'(22 * 32'(row_dy));
     row_slot = 3'((32'(input_slot) + 32'(row_dz)) % 6);
-    row_read = one & ((issue_tap & next_valid) | issue_prefetch) & (issue_index != 5'd0);
-    row_read = row_read & ((row_word != 2'd2) | (row_start[3:0] >= 4'd13));
+    row_needed = (row_word != 2'd2) | (row_start[3:0] >= 4'd13);
+    row_read = layer_one & ((issue_tap & next_valid) | issue_prefetch) & (issue_index != 5'd0) & row_needed;
   end
 
   // the window after the current one, or the first of the next run
@@ -230,29 +232,30 @@ module dne_window_builder #(
   // window groups, three consecutive words a cycle
   always_comb begin
     group_read = 1'b0;
-    group_to_x = 1'b0;
+    group_direct = 1'b0;
     group = '0;
     group_window = target_window;
     group_base = target_base;
     group_segment = target_segment;
-    if (two & (issue_tap | issue_prefetch) & (issue_sub >= 3'd2)) begin
+    if (layer_two & (issue_tap | issue_prefetch) & (issue_sub >= 3'd2)) begin
       group_read = target_valid;
       group = 2'(issue_sub - 3'd2);
     end
-    if (three & issue_prefetch & (issue_sub >= 3'd3)) begin
+    if (layer_three & issue_prefetch & (issue_sub >= 3'd3)) begin
       group_read = 1'b1;
       group = 2'(issue_sub - 3'd3);
     end
-    if (three & issue_tap) begin
+    if (layer_three & issue_tap) begin
       if (issue_window != 4'd8) begin
         if (issue_sub >= 3'd3) begin
           group_read = 1'b1;
           group = 2'(issue_sub - 3'd3);
         end
-        // the last group of a run's first window goes straight to the current register
+        // The last group of a run's first window goes straight to the current register, because the second
+        // read of the previous window holds the buses until one cycle before the window is used.
         if ((issue_window == 4'd0) & (issue_sub == 3'd0) & (segment != 5'd0)) begin
           group_read = 1'b1;
-          group_to_x = 1'b1;
+          group_direct = 1'b1;
           group = 2'd2;
           group_window = '0;
           group_base = segment_base;
@@ -261,7 +264,7 @@ module dne_window_builder #(
       end else if ((issue_sub >= 3'd1) & (issue_sub <= 3'd3)) begin
         // second read of the last window, for the latency bound
         group_read = 1'b1;
-        group_to_x = 1'b1;
+        group_direct = 1'b1;
         group = 2'(issue_sub - 3'd1);
         group_window = 4'd8;
         group_base = segment_base;
@@ -290,7 +293,7 @@ module dne_window_builder #(
       l2_read_next[m] = 1'b0;
       l2_address_next[m] = '0;
       for (int b = 0; b < 3; b++) begin
-        if (two & bus_read[b] & (32'(bus_word[b][1:0]) == m)) begin
+        if (layer_two & bus_read[b] & (32'(bus_word[b][1:0]) == m)) begin
           l2_read_next[m] = 1'b1;
           l2_address_next[m] = layer_two_base(two_slot) + 8'(bus_word[b][7:2]);
           bus_select_next[b][m] = 1'b1;
@@ -298,20 +301,20 @@ module dne_window_builder #(
       end
     end
     for (int b = 0; b < 3; b++) begin
-      l3_read_next[b] = three & bus_read[b];
-      bus_select_next[b][4 + b] = three & bus_read[b];
+      l3_read_next[b] = layer_three & bus_read[b];
+      bus_select_next[b][4 + b] = layer_three & bus_read[b];
     end
   end
 
   // residual row of the segment, two words late in the run
-  assign residual_read = three & issue_tap & (issue_window == 4'd8) & (issue_sub >= 3'd4);
+  assign residual_read = layer_three & issue_tap & (issue_window == 4'd8) & (issue_sub >= 3'd4);
   assign residual_start = 9'(22 * 32'(segment) + 69);
   assign residual_slot = 3'((32'(input_slot) + 4) % 6);
 
   // window or segment start
-  assign copy = issue_tap & (one ? ((issue_run == 2'd0) & (issue_cycle == 6'd0)) : (issue_sub == 3'd0));
+  assign copy = issue_tap & (layer_one ? ((issue_run == 2'd0) & (issue_cycle == 6'd0)) : (issue_sub == 3'd0));
 
-  // stage one: memory ports
+  // memory ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_read <= 1'b0;
@@ -325,177 +328,189 @@ module dne_window_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (residual_read) begin
-      in_address <= input_base(residual_slot) + 8'(residual_start[8:4]) + 8'(issue_sub[0]);
+    if (!rst_n) begin
+      in_address <= '0;
+      for (int m = 0; m < 4; m++) begin
+        two_address[m] <= '0;
+      end
+      three_read_address <= '0;
     end else begin
-      in_address <= input_base(row_slot) + 8'(row_start[9:4]) + 8'(row_word);
+      if (residual_read) begin
+        in_address <= input_base(residual_slot) + 8'(residual_start[8:4]) + 8'(issue_sub[0]);
+      end else begin
+        in_address <= input_base(row_slot) + 8'(row_start[9:4]) + 8'(row_word);
+      end
+      for (int m = 0; m < 4; m++) begin
+        two_address[m] <= l2_address_next[m];
+      end
+      three_read_address <= three_address;
     end
-    for (int m = 0; m < 4; m++) begin
-      l2_address_unpacked[m] <= l2_address_next[m];
-    end
-    l3_address_common <= three_address;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_two_port
-    assign l2_address[m] = l2_address_unpacked[m];
+    assign l2_address[m] = two_address[m];
   end
 
   for (genvar b = 0; b < 3; b++) begin : g_bus_port
-    assign l3_address[b] = l3_address_common;
-    assign bus_select[b] = s2_bus_select[b];
+    assign l3_address[b] = three_read_address;
+    assign bus_select[b] = landing_bus_select[b];
   end
 
-  // stage one: load commands and the tap
+  // load commands and the tap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_row_load <= 1'b0;
-      s1_row <= '0;
-      s1_word <= '0;
-      s1_offset <= '0;
-      s1_group_load <= 1'b0;
-      s1_group_to_x <= 1'b0;
-      s1_group <= '0;
+      issued_row_load <= 1'b0;
+      issued_row <= '0;
+      issued_word <= '0;
+      issued_offset <= '0;
+      issued_group_load <= 1'b0;
+      issued_group_direct <= 1'b0;
+      issued_group <= '0;
       for (int b = 0; b < 3; b++) begin
-        s1_bus_select[b] <= '0;
+        issued_bus_select[b] <= '0;
       end
-      s1_residual_load <= 1'b0;
-      s1_residual_word <= 1'b0;
-      s1_residual_offset <= '0;
-      s1_copy <= 1'b0;
-      s1_tap <= 1'b0;
-      s1_first <= 1'b0;
-      s1_last <= 1'b0;
-      s1_layer <= '0;
-      s1_shift <= '0;
-      s1_cycle <= '0;
-      s1_sub <= '0;
-      s1_x <= '0;
+      issued_residual_load <= 1'b0;
+      issued_residual_word <= 1'b0;
+      issued_residual_offset <= '0;
+      issued_copy <= 1'b0;
+      issued_amount <= '0;
+      issued_tap <= 1'b0;
+      issued_first <= 1'b0;
+      issued_last <= 1'b0;
+      issued_layer <= '0;
+      issued_shift <= '0;
+      issued_cycle <= '0;
+      issued_sub <= '0;
+      issued_x <= '0;
     end else begin
-      s1_row_load <= row_read;
-      s1_row <= row;
-      s1_word <= row_word;
-      s1_offset <= row_start[3:0];
-      s1_group_load <= group_read;
-      s1_group_to_x <= group_to_x;
-      s1_group <= group;
+      issued_row_load <= row_read;
+      issued_row <= row;
+      issued_word <= row_word;
+      issued_offset <= row_start[3:0];
+      issued_group_load <= group_read;
+      issued_group_direct <= group_direct;
+      issued_group <= group;
       for (int b = 0; b < 3; b++) begin
-        s1_bus_select[b] <= bus_select_next[b];
+        issued_bus_select[b] <= bus_select_next[b];
       end
-      s1_residual_load <= residual_read;
-      s1_residual_word <= issue_sub[0];
-      s1_residual_offset <= residual_start[3:0];
-      s1_copy <= copy;
-      s1_tap <= issue_tap;
-      s1_first <= issue_first;
-      s1_last <= issue_last;
-      s1_layer <= issue_layer;
-      s1_shift <= issue_shift;
-      s1_cycle <= issue_cycle[2:0];
-      s1_sub <= issue_sub;
-      s1_x <= segment_x;
+      issued_residual_load <= residual_read;
+      issued_residual_word <= issue_sub[0];
+      issued_residual_offset <= residual_start[3:0];
+      issued_copy <= copy;
+      issued_amount <= residual_read ? residual_start[3:0] : row_start[3:0] - {row[1:0], 2'b00};
+      issued_tap <= issue_tap;
+      issued_first <= issue_first;
+      issued_last <= issue_last;
+      issued_layer <= issue_layer;
+      issued_shift <= issue_shift;
+      issued_cycle <= issue_cycle[2:0];
+      issued_sub <= issue_sub;
+      issued_x <= segment_x;
     end
   end
 
-  // stage two: read data arrives in the next cycle
+  // read data arrives in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_row_load <= 1'b0;
-      s2_row <= '0;
-      s2_word <= '0;
-      s2_offset <= '0;
-      s2_group_load <= 1'b0;
-      s2_group_to_x <= 1'b0;
-      s2_group <= '0;
+      landing_row_load <= 1'b0;
+      landing_row <= '0;
+      landing_word <= '0;
+      landing_offset <= '0;
+      landing_group_load <= 1'b0;
+      landing_group_direct <= 1'b0;
+      landing_group <= '0;
       for (int b = 0; b < 3; b++) begin
-        s2_bus_select[b] <= '0;
+        landing_bus_select[b] <= '0;
       end
-      s2_residual_load <= 1'b0;
-      s2_residual_word <= 1'b0;
-      s2_residual_offset <= '0;
-      s2_copy <= 1'b0;
-      s2_tap <= 1'b0;
-      s2_first <= 1'b0;
-      s2_last <= 1'b0;
-      s2_layer <= '0;
-      s2_shift <= '0;
-      s2_cycle <= '0;
-      s2_sub <= '0;
-      s2_x <= '0;
+      landing_residual_load <= 1'b0;
+      landing_residual_word <= 1'b0;
+      landing_residual_offset <= '0;
+      landing_copy <= 1'b0;
+      landing_amount <= '0;
+      landing_tap <= 1'b0;
+      landing_first <= 1'b0;
+      landing_last <= 1'b0;
+      landing_layer <= '0;
+      landing_shift <= '0;
+      landing_cycle <= '0;
+      landing_sub <= '0;
+      landing_x <= '0;
     end else begin
-      s2_row_load <= s1_row_load;
-      s2_row <= s1_row;
-      s2_word <= s1_word;
-      s2_offset <= s1_offset;
-      s2_group_load <= s1_group_load;
-      s2_group_to_x <= s1_group_to_x;
-      s2_group <= s1_group;
+      landing_row_load <= issued_row_load;
+      landing_row <= issued_row;
+      landing_word <= issued_word;
+      landing_offset <= issued_offset;
+      landing_group_load <= issued_group_load;
+      landing_group_direct <= issued_group_direct;
+      landing_group <= issued_group;
       for (int b = 0; b < 3; b++) begin
-        s2_bus_select[b] <= s1_bus_select[b];
+        landing_bus_select[b] <= issued_bus_select[b];
       end
-      s2_residual_load <= s1_residual_load;
-      s2_residual_word <= s1_residual_word;
-      s2_residual_offset <= s1_residual_offset;
-      s2_copy <= s1_copy;
-      s2_tap <= s1_tap;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_layer <= s1_layer;
-      s2_shift <= s1_shift;
-      s2_cycle <= s1_cycle;
-      s2_sub <= s1_sub;
-      s2_x <= s1_x;
+      landing_residual_load <= issued_residual_load;
+      landing_residual_word <= issued_residual_word;
+      landing_residual_offset <= issued_residual_offset;
+      landing_copy <= issued_copy;
+      landing_amount <= issued_amount;
+      landing_tap <= issued_tap;
+      landing_first <= issued_first;
+      landing_last <= issued_last;
+      landing_layer <= issued_layer;
+      landing_shift <= issued_shift;
+      landing_cycle <= issued_cycle;
+      landing_sub <= issued_sub;
+      landing_x <= issued_x;
     end
   end
 
   // input-ring words turned so that each voxel lands in its field
-  assign amount = s2_row_load ? (s2_offset - {s2_row[1:0], 2'b00}) : s2_residual_offset;
-  assign rotate_1 = amount[0] ? {in_read_data[15:0], in_read_data[255:16]} : in_read_data;
-  assign rotate_2 = amount[1] ? {rotate_1[31:0], rotate_1[255:32]} : rotate_1;
-  assign rotate_4 = amount[2] ? {rotate_2[63:0], rotate_2[255:64]} : rotate_2;
-  assign aligned_data = amount[3] ? {rotate_4[127:0], rotate_4[255:128]} : rotate_4;
+  assign rotate_1 = landing_amount[0] ? {in_read_data[15:0], in_read_data[255:16]} : in_read_data;
+  assign rotate_2 = landing_amount[1] ? {rotate_1[31:0], rotate_1[255:32]} : rotate_1;
+  assign rotate_4 = landing_amount[2] ? {rotate_2[63:0], rotate_2[255:64]} : rotate_2;
+  assign aligned_data = landing_amount[3] ? {rotate_4[127:0], rotate_4[255:128]} : rotate_4;
 
   for (genvar b = 0; b < 3; b++) begin : g_merge
-    assign merged[b] = s2_row_load ? aligned_data : bus_data[b];
+    assign merged[b] = landing_row_load ? aligned_data : bus_data[b];
   end
 
   // fields of the row that the word covers
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      head_reach[n] = 5'(s2_offset) + 5'((n - 4 * int'(s2_row[1:0])) & 15);
-      case (s2_word)
+      head_reach[n] = 5'(landing_offset) + 5'((n - 4 * int'(landing_row[1:0])) & 15);
+      case (landing_word)
         2'd0: head_mask[n] = ~head_reach[n][4];
         2'd1: head_mask[n] = head_reach[n][4];
         default: head_mask[n] = 1'b0;
       endcase
     end
     for (int i = 0; i < 4; i++) begin
-      tail_reach[i] = 5'(s2_offset) + 5'(i);
-      case (s2_word)
+      tail_reach[i] = 5'(landing_offset) + 5'(i);
+      case (landing_word)
         2'd1: tail_mask[i] = ~tail_reach[i][4];
         2'd2: tail_mask[i] = tail_reach[i][4];
         default: tail_mask[i] = 1'b0;
       endcase
     end
     for (int x = 0; x < 16; x++) begin
-      residual_reach[x] = 5'(s2_residual_offset) + 5'(x);
-      residual_enable[x] = s2_residual_load & (residual_reach[x][4] == s2_residual_word);
+      residual_reach[x] = 5'(landing_residual_offset) + 5'(x);
+      residual_enable[x] = landing_residual_load & (residual_reach[x][4] == landing_residual_word);
     end
   end
 
   // next window enables
   always_comb begin
     for (int f = 0; f < FIELDS; f++) begin
-      next_enable[f] = s2_group_load & ~s2_group_to_x & (field_slot(f) <= 9) & (32'(s2_group) == group_of_slot(field_slot(f)));
+      next_enable[f] = landing_group_load & ~landing_group_direct & (field_slot(f) <= 9) &
+                       (32'(landing_group) == group_of_slot(field_slot(f)));
     end
     for (int r = 0; r < 9; r++) begin
       for (int n = 0; n < 16; n++) begin
-        if (32'(s2_row) == r) begin
-          next_enable[16 * r + n] = next_enable[16 * r + n] | (s2_row_load & head_mask[n]);
+        if (32'(landing_row) == r) begin
+          next_enable[16 * r + n] = next_enable[16 * r + n] | (landing_row_load & head_mask[n]);
         end
       end
       for (int i = 0; i < 4; i++) begin
-        if (32'(s2_row) == r) begin
-          next_enable[row_field(r, 16 + i)] = next_enable[row_field(r, 16 + i)] | (s2_row_load & tail_mask[i]);
+        if (32'(landing_row) == r) begin
+          next_enable[row_field(r, 16 + i)] = next_enable[row_field(r, 16 + i)] | (landing_row_load & tail_mask[i]);
         end
       end
     end
@@ -504,8 +519,8 @@ module dne_window_builder #(
   // current window enables, copied from the next window or loaded from the buses
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      current_direct[s] = s2_group_load & s2_group_to_x & (s <= 8) & (32'(s2_group) == s / 3);
-      current_enable[s] = s2_copy | current_direct[s];
+      current_direct[s] = landing_group_load & landing_group_direct & (s <= 8) & (32'(landing_group) == s / 3);
+      current_enable[s] = landing_copy | current_direct[s];
     end
   end
 
@@ -561,7 +576,7 @@ module dne_window_builder #(
     end
   end
 
-  // stage three: select of the coming tap
+  // select of the coming tap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_one <= '0;
@@ -574,27 +589,27 @@ module dne_window_builder #(
       tap_shift <= '0;
     end else begin
       for (int c = 0; c < 7; c++) begin
-        select_one[c] <= s2_tap & (s2_layer == 2'd1) & (32'(s2_cycle) == c);
+        select_one[c] <= landing_tap & (landing_layer == 2'd1) & (32'(landing_cycle) == c);
       end
       for (int m = 0; m < 6; m++) begin
-        select_feature[m] <= s2_tap & (s2_layer != 2'd1) & (32'(s2_sub) == m);
+        select_feature[m] <= landing_tap & (landing_layer != 2'd1) & (32'(landing_sub) == m);
       end
       for (int t = 0; t < TILES; t++) begin
-        case (s2_layer)
-          2'd1: wrap[t] <= s2_tap & (t + 32'(s2_x) >= 20);
-          2'd2: wrap[t] <= s2_tap & (t + 32'(s2_x) >= 18);
-          default: wrap[t] <= s2_tap & (t + 32'(s2_x) >= 16);
+        case (landing_layer)
+          2'd1: wrap[t] <= landing_tap & (t + 32'(landing_x) >= 20);
+          2'd2: wrap[t] <= landing_tap & (t + 32'(landing_x) >= 18);
+          default: wrap[t] <= landing_tap & (t + 32'(landing_x) >= 16);
         endcase
       end
-      tap_valid <= s2_tap;
-      tap_first <= s2_first;
-      tap_last <= s2_last;
-      tap_layer <= s2_layer;
-      tap_shift <= s2_shift;
+      tap_valid <= landing_tap;
+      tap_first <= landing_first;
+      tap_last <= landing_last;
+      tap_layer <= landing_layer;
+      tap_shift <= landing_shift;
     end
   end
 
-  // element select: four taps of a row set in layer one, one voxel and group otherwise
+  // element select: four taps of the row set in layer one, one voxel and group otherwise
   always_comb begin
     for (int q = 0; q < POSITIONS; q++) begin
       gathered[q] = '0;
