@@ -13,7 +13,8 @@ all: tile
 
 FORCE:
 
-.PHONY: all FORCE tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-floorplan-check clean-tile
+.PHONY: all FORCE tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-scan tile-cts tile-groute tile-route \
+	tile-final tile-gds tile-views tile-floorplan-check tile-final-check signoff-tile clean-tile
 
 # stage inputs
 rtl_files = $(shell echo 'source flow/$(1).tcl; puts $$rtl_files' | tclsh)
@@ -74,21 +75,120 @@ $(2)/4_checks.sha: $(2)/4_place.odb FORCE
 $(2)/4_checks.txt: LEVEL = $(1)
 $(2)/4_checks.txt: $(2)/4_checks.sha
 	$$(call run,checks,env CHECK_DB=$(2)/4_place.odb $(OPENROAD) flow/scripts/checks.tcl)
+
+$(2)/4_scan.sha: $(2)/4_place.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/scan.tcl)
+$(2)/4_scan.odb: LEVEL = $(1)
+$(2)/4_scan.odb: $(2)/4_scan.sha
+	$$(call run,scan,$(OPENROAD) flow/scripts/scan.tcl)
+
+$(2)/5_cts.sha: $(2)/4_scan.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/cts.tcl)
+$(2)/5_cts.odb: LEVEL = $(1)
+$(2)/5_cts.odb: $(2)/5_cts.sha
+	$$(call run,cts,$(OPENROAD) flow/scripts/cts.tcl)
+
+$(2)/6_1_groute.sha: $(2)/5_cts.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/groute.tcl)
+$(2)/6_1_groute.odb: LEVEL = $(1)
+$(2)/6_1_groute.odb: $(2)/6_1_groute.sha
+	$$(call run,groute,$(OPENROAD) flow/scripts/groute.tcl)
+
+$(2)/6_2_route.sha: $(2)/6_1_groute.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/route.tcl)
+$(2)/6_2_route.odb: LEVEL = $(1)
+$(2)/6_2_route.odb: $(2)/6_2_route.sha
+	$$(call run,route,$(OPENROAD) flow/scripts/route.tcl)
+
+# database, DEF, netlist, SPEF and SDC
+$(2)/6_final.sha: $(2)/6_2_route.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/finish.tcl)
+$(2)/6_final.odb: LEVEL = $(1)
+$(2)/6_final.odb: $(2)/6_final.sha
+	$$(call run,finish,$(OPENROAD) flow/scripts/finish.tcl)
+
+$(2)/6_final.gds.sha: $(2)/6_final.odb FORCE
+	$$(call stamp,$$< flow/scripts/stream.py)
+$(2)/6_final.gds: LEVEL = $(1)
+$(2)/6_final.gds: $(2)/6_final.gds.sha
+	$$(call run,gds,$(PYTHON_EXE) flow/scripts/stream.py $(1) $(2)/6_final.def $$@)
+
+# abstract and timing views, one corner a session
+$(2)/6_views.sha: $(2)/6_final.odb FORCE
+	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/views.tcl)
+$(2)/6_views.txt: LEVEL = $(1)
+$(2)/6_views.txt: $(2)/6_views.sha
+	$$(call run,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl)
+	$$(call run,views_typical,env VIEW_CORNER=typical $(OPENROAD) flow/scripts/views.tcl)
+	$$(call run,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl)
+	@ls -l $(2)/views/$(1).lef $(2)/views/$(1)_*.lib > $$@
 endef
 
 $(eval $(call level_stages,dne_tile,build/dne_tile))
 
-tile: tile-place
+tile: tile-gds tile-views
 tile-synth: build/dne_tile/1_synth.v
 tile-floorplan: build/dne_tile/2_1_floorplan.odb
 tile-pins: build/dne_tile/2_2_pins.odb
 tile-pdn: build/dne_tile/3_pdn.odb
 tile-place: build/dne_tile/4_checks.txt
+tile-scan: build/dne_tile/4_scan.odb
+tile-cts: build/dne_tile/5_cts.odb
+tile-groute: build/dne_tile/6_1_groute.odb
+tile-route: build/dne_tile/6_2_route.odb
+tile-final: build/dne_tile/6_final.odb
+tile-gds: build/dne_tile/6_final.gds
+tile-views: build/dne_tile/6_views.txt
 
-tile-floorplan-check: build/dne_tile/4_place.odb
+# placement targets, scan chains and Vt mix of the scanned design
+tile-floorplan-check: build/dne_tile/4_place.odb build/dne_tile/4_scan.odb
 	LEVEL=dne_tile $(OPENROAD) scripts/floorplan_check.tcl
+
+# the same on the final layout, and a shift through every chain of its netlist
+tile-final-check: build/dne_tile/6_final.odb
+	LEVEL=dne_tile CHECK_DB=build/dne_tile/6_final.odb $(OPENROAD) scripts/floorplan_check.tcl
+	scripts/scan_shift.sh build/dne_tile/6_final.v build/dne_tile/reports/scan_chains.txt
+
+signoff-tile: tile
+	signoff run signoff/dne_tile.toml -j 8 --out build/signoff/dne_tile
 
 clean-tile:
 	rm -rf build/dne_tile
+
+# verification
+.PHONY: test model-test cases-check bench function-tile function-top early-tile early-top ci
+
+model-test:
+	python3 -m pytest -q model
+
+cases-check:
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+bench:
+	tb/run_bench.sh
+
+test: model-test cases-check bench
+
+function-tile:
+	signoff run signoff/dne_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/dne_tile.function
+
+function-top:
+	signoff run signoff/dne_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/dne_top.function
+
+early-tile: tile-place
+	signoff run signoff/dne_tile.toml --early build/dne_tile/4_place.odb --out build/signoff/dne_tile.early
+
+early-top: build/dne_top/1_synth.v
+	signoff run signoff/dne_top.toml --early build/dne_top/1_synth.v --out build/signoff/dne_top.early
+
+# landing checks, run by .ci/run on a clean checkout
+ci: model-test cases-check
+	tb/run_bench.sh tile sram
+	$(MAKE) function-tile
+	$(MAKE) function-top
+	$(MAKE) tile-place tile-floorplan-check
+	$(MAKE) early-tile
+	$(MAKE) early-top
 
 -include flow/top.mk

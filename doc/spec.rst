@@ -222,6 +222,24 @@ cycle before the window is used, in ascending x and three words a cycle,
 so that the last tap of every voxel is taken from a fresh read. This bounds
 the latency below.
 
+The sequencer issues one tap slot a cycle. The ring and weight addresses of
+slot ``t`` are registered at edge ``t + 1``, the memories take them at
+``t + 2``, the window and weight registers load at ``t + 3``, and the spine
+drive register holds the tap from ``t + 4``. Layer one reads its rows in
+three read slots a row, in tap order, and skips the third word where a row
+fits in two. Layer two loads the next window in cycles 2 to 5 of the current
+one (3, 3, 3 and 1 words) and layer three in cycles 3 to 5. The second read
+of a layer-three run's last window goes out in run cycles 49 to 51, straight
+into the current window. Every layer's weights pass through one 256-bit hold
+register, which loads every cycle in layer two, every other cycle in layer
+one and every fourth in layer three.
+
+The residual words of a layer-three segment are read in run cycles 52 and
+53, rotated on the way in by the same rotator as the layer-one rows, and
+held in one 256-bit register until the residual add. The window builder owns
+the input-ring read port for both kinds of read, and stream writes take the
+cycles it leaves free.
+
 Pipeline and latency
 --------------------
 
@@ -266,6 +284,22 @@ is a mux-D scan flop with a synchronous reset or none, because the kit has no
 scan flop with an asynchronous reset. A register with a reset sits behind a
 clock gate only if the gate's enable includes the reset, so that the reset
 reaches it while the enable is low.
+
+Control
+-------
+
+Each gap consists of idle slots followed by the next layer's first window
+load (28 slots for layer one, 6 for layers two and three). The condition
+for a step is checked at the end of the idle slots, so a late input plane
+delays the first tap of the step. A new brick also waits until every plane
+of the previous brick has been released. Plane releases reach the decoder
+one a cycle, and the brick's last weight read is reported once, 3 cycles
+after the last tap. The collector keeps a queue of four run descriptors,
+pushed at each run's last tap and taken when the run's results arrive, so it
+needs no change for ``SPINE_STAGES = 2``. The last layer-two segment of a
+plane writes only words 160 and 161 of the layer-three ring. Its window
+reads past the plane are still issued, but feed only tiles whose results are
+dropped.
 
 Clocking and test
 -----------------
