@@ -156,7 +156,7 @@ clean-tile:
 	rm -rf build/dne_tile
 
 # verification
-.PHONY: test model-test cases-check bench function-tile function-top early-tile early-top ci
+.PHONY: test model-test cases-check bench latency four-state function-tile function-top early-tile early-top ci
 
 model-test:
 	python3 -m pytest -q model
@@ -167,6 +167,12 @@ cases-check:
 
 bench:
 	tb/run_bench.sh
+
+latency:
+	scripts/latency_check.sh
+
+four-state:
+	scripts/four_state_check.sh
 
 test: model-test cases-check bench
 
