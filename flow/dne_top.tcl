@@ -1,0 +1,79 @@
+set design dne_top
+set rtl_files {
+    rtl/dne_clock_gate.sv
+    rtl/dne_multiplier.sv
+    rtl/dne_adder_tree.sv
+    rtl/dne_accumulator.sv
+    rtl/dne_requantize.sv
+    rtl/dne_lane.sv
+    rtl/dne_tile.sv
+    rtl/dne_sram.sv
+    rtl/dne_stream_in.sv
+    rtl/dne_packet_decoder.sv
+    rtl/dne_sequencer.sv
+    rtl/dne_window_builder.sv
+    rtl/dne_weight_broadcast.sv
+    rtl/dne_output_collector.sv
+    rtl/dne_spine_stage.sv
+    rtl/dne_read_bus.sv
+    rtl/dne_top.sv
+}
+set sdc_file flow/sdc/dne_top.sdc
+set macros {fakeram7_256x256}
+
+# hardened blocks, read from their own views
+set blocks {dne_tile}
+proc block_view {block kind {corner slow}} {
+    if {$kind eq "lef"} {
+        return build/$block/views/$block.lef
+    }
+    return build/$block/views/${block}_$corner.lib
+}
+
+# synthesis
+set keep_modules {}
+set synth_vts {LVT RVT}
+set abc_period 943
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# floorplan
+set core_margin 2.16
+set tile_gap 4.32
+set macro_halo 2.16
+set sram_channel 20.0
+set end_channel 10.0
+
+# a multiple of the tile's own die step, so that every copy keeps the top's rows and tracks
+set block_step {0.432 2.16}
+
+# SRAM groups, each listed from the island outward
+set west_srams {u_sram_l2_3 u_sram_l2_2 u_sram_l2_1 u_sram_l2_0 u_sram_in}
+set east_srams {u_sram_wgt u_sram_l3_0 u_sram_l3_1 u_sram_l3_2}
+
+# spine routing budget: SRAM buses on M4 and M6, M2 left to the cells
+set spine_layers {M4 M6}
+set track_usage 0.8
+
+# pins, south to north along the spine, with clk at the middle of the west edge
+set pin_layers {west {M4 M6} east {M4 M6}}
+set pin_length 0.3
+set pin_sides {
+    west {scan_out scan_in test_mode scan_en rst_n s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tdata}
+    east {m_axis_tvalid m_axis_tuser m_axis_tlast m_axis_tdata}
+}
+set middle_pin clk
+
+# power grid
+set rail_layers {M1 M2}
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set mesh_layers {M8 M9}
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# placement
+set place_vts {LVT RVT SLVT}
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.60
