@@ -301,6 +301,115 @@ plane writes only words 160 and 161 of the layer-three ring. Its window
 reads past the plane are still issued, but feed only tiles whose results are
 dropped.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Activations and weights leave the
+central island for both tile rows, results come back to it, and the rings sit
+between the island and the ports that fill and drain them. Every size below
+is computed by the floorplan scripts from the synthesized netlist and the
+macro views.
+
+The tile is 87.696 x 58.32 um (1.5:1), which holds its synthesized cell area
+of 2,853 um2 at 60% starting utilization, rounded up to the site and to two
+rows. Its long edge faces the spine, and every signal pin is on that edge,
+alternately on M3 and M5. The pin order follows the lanes: each lane's 64
+weight bits sit under that lane, and the activations, control, clock and scan
+pins, which every lane reads, are in the middle. The tile routes on M1 to M5,
+and its supply pins are its M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - tile row
+     - 731.81 um
+     - 8 x 87.696 um with 7 gaps of 4.32 um (two sites of tap keep-out each
+       side)
+   * - spine
+     - 159.84 um high
+     - (2,722 nets / 0.8 usage + 84 um x 17.13 tracks/um beside the SRAMs) /
+       30.44 tracks/um on M4 and M6, rounded up to two rows
+   * - die
+     - 736.128 x 280.80 um
+     - tile row plus 2.16 um core margins; two tile rows plus the spine
+   * - SRAM row
+     - y 98.40 to 182.40 um
+     - centred in the spine
+   * - island
+     - x 227.05 to 509.08 um
+     - between the SRAM groups, centred on the die
+
+The nets that run along the spine are the ring address, data and read buses
+of the west group (2,608 nets at the island's west edge) and of the east
+group (2,089), and the tile buses (678 nets for each half row, of which 621
+fit on M6 over the tile row, which the tiles leave free). The spine gets
+17.13 tracks/um on M4 (one track per rail lost at each M5 strap) and
+13.31 tracks/um on M6 (the share under the M8 straps lost), 3,427 tracks in
+all for 2,722 nets. The die is therefore 2.62:1 rather than 3:1, since a
+127 um spine, which 3:1 would need, holds the nets only at over 95% track
+use.
+
+The north row of tiles (0 to 7, west to east) is placed R0 along the north
+edge, with its pins facing south into the spine, and the south row (8 to 15)
+is placed MX along the south edge. The SRAMs stand in the middle of the spine
+in two groups. The west group holds the input ring (westmost, toward the
+stream port) and the four macros of the layer-two ring, and the east group
+holds the weight memory (next to the island) and the three macros of the
+layer-three ring (toward the east port). Within a group the macros face each
+other in pairs (MY and R0) across a channel of 20 um that holds their
+address, data and hold buffers, and a macro without a partner faces the
+island. Rows are cut 2.16 um around every macro.
+
+``clk`` enters at the middle of the west edge, with ``rst_n``, the input
+stream and the scan ports beside it on M4 and M6. The output stream leaves on
+the east edge. The top routes signals on M1 to M7 and carries its mesh on M8
+and M9 (1.6 um straps at a 21.6 um pitch), which reaches the tiles' M5 pins,
+the SRAMs' M4 pins and the cell rails through via stacks.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Measured
+   * - tile cells
+     - 24,000 (plan)
+     - 21,639 synthesized, 23,416 placed
+   * - top's own cells
+     - 16,000 (plan), 32,000 in the sign-off limits
+     - 57,058 synthesized, 69,611 placed
+   * - whole block
+     - about 400,000 placed
+     - 16 x 23,416 + 69,611 = 444,267 placed
+   * - SLVT share
+     - at most 25% of each level
+     - tile 1.1%, top 1.1% (placed)
+   * - static IR drop
+     - tile 1.0%, top 2.0%, 3 mW per SRAM
+     - not measured yet
+   * - latency
+     - 22 cycles
+     - 18 (``SPINE_STAGES = 1``), 20 (``SPINE_STAGES = 2``)
+   * - layer-two segment
+     - 216 cycles
+     - 216
+
+``TILES`` is 16. A segment must fill whole four-voxel beats in layer three,
+so 12 is the only other count that the schedule allows, and with 12 tiles
+the block would hold about 350,000 placed cells against 444,000 with 16.
+The collector is written for 16 tiles. The top's own logic is about three
+times the plan's estimate, because the plan left out the window storage
+(about 5,960 flops and 1,152 element selects of up to 13 sources), the
+collector's segment buffer and the decoder's stream buffer. ``SPINE_STAGES``
+is 1, since every spine path closes in one cycle at placement (the worst,
+``rst_n`` into the farthest tile, with 63 ps to spare).
+
 Clocking and test
 -----------------
 
