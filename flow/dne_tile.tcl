@@ -69,3 +69,28 @@ set place_vts {LVT RVT SLVT}
 set min_routing_layer M2
 set max_routing_layer M5
 set place_density 0.70
+
+# clock tree
+set clock_routing_layers M4-M5
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_limit 60
+
+# timing repair, in ps
+set setup_margin 0
+set hold_margin 8
+
+# routing
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+# Setup at global route has read 20 to 45 ps worse than after detailed routing on this kit,
+# so detailed routing starts from up to 50 ps short.
+set route_slack_floor 50
+# rows take the implant of their cells, so fill comes in every Vt
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# finish
+set physical_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]

@@ -11,6 +11,9 @@ set targets {
         pin_edges {south}
         max_routing_layer M5
         supply_pin_layer M5
+        scan_chains 4
+        scan_balance 0.05
+        slvt_share 0.25
     }
 }
 set target [dict get $targets $level]
@@ -96,6 +99,125 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# scan chains and Vt mix of the scanned design, or of the database named by CHECK_DB
+set scanned [odb::dbDatabase_create]
+set scan_db $build/4_scan.odb
+if {[info exists ::env(CHECK_DB)]} {
+    set scan_db $::env(CHECK_DB)
+}
+odb::read_db $scanned $scan_db
+set scan_block [[$scanned getChip] getBlock]
+
+# the loads that a net reaches through buffers and inverters
+proc reached {net} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } else {
+                lappend found [list $inst [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops [dict create]
+foreach inst [$scan_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+        dict set scan_flops [$inst getName] ""
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        lappend failures "[$inst getName] ($master) is not a scan flop"
+    }
+}
+
+set lengths {}
+for {set k 0} {$k < [dict get $target scan_chains]} {incr k} {
+    set bterm [$scan_block findBTerm "scan_in\[$k\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend failures "scan_in\[$k\] is missing or unconnected"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    while 1 {
+        set loads [lmap load [reached $net] {expr {[lindex $load 1] eq "SI" || [string match scan_out* [lindex $load 1]] ? $load : [continue]}}]
+        if {[llength $loads] != 1} {
+            lappend failures "chain $k ends after $length flops at [$net getName], which reaches [llength $loads] scan inputs or ports"
+            break
+        }
+        lassign [lindex $loads 0] inst pin
+        if {$inst eq "port"} {
+            expect {$pin eq "scan_out\[$k\]"} "chain $k ends on $pin"
+            break
+        }
+        set name [$inst getName]
+        if {[dict get $scan_flops $name] ne ""} {
+            lappend failures "chain $k reaches $name again, which is on chain [dict get $scan_flops $name]"
+            break
+        }
+        dict set scan_flops $name $k
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+dict for {name chain} $scan_flops {
+    expect {$chain ne ""} "$name is on no scan chain"
+}
+if {[llength $lengths]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    expect {$longest - $shortest <= [dict get $target scan_balance] * $longest} "chain lengths $lengths are not balanced"
+}
+
+# every scan enable and clock gate test enable on scan_en
+set enabled [lmap load [reached [[$scan_block findBTerm scan_en] getNet]] {lindex $load 0}]
+foreach inst [$scan_block getInsts] {
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        expect {$inst in $enabled} "[$inst getName] has its SE pin off scan_en"
+    }
+}
+
+# SLVT share of the cells, taps, fill and decap aside
+set vt_count [dict create L 0 R 0 SL 0]
+foreach inst [$scan_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+        dict incr vt_count $vt
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $vt_count]]
+set slvt [expr {double([dict get $vt_count SL]) / max($cells, 1)}]
+expect {$slvt <= [dict get $target slvt_share]} [format "SLVT is %.1f %% of %d cells" [expr {100 * $slvt}] $cells]
+puts [format "%s: %d scan flops on chains of %s, SLVT %.1f %% of %d cells (%s)" $level [dict size $scan_flops] $lengths \
+    [expr {100 * $slvt}] $cells [file tail $scan_db]]
 
 set placed [expr {[core_cell_area $block] / ([[$block getCoreArea] dx] * double([[$block getCoreArea] dy]))}]
 puts [format "%s: die %.2f x %.2f um, aspect %.3f, starting utilization %.1f %%, placed %.1f %%" $level \

@@ -38,3 +38,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode holds the top's SRAM enables low, and the tile has no SRAM, so it carries the port unread to keep the tile's test ports the same as the top's"

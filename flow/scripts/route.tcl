@@ -1,0 +1,32 @@
+source flow/scripts/setup.tcl
+read_db $out/6_1_groute.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Detailed routing starts only from a global route without overflow, which global_route itself refuses,
+# and with setup nearly met.
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+estimate_parasitics -global_routing
+set slack [sta::worst_slack_cmd max]
+if {$slack < -$route_slack_floor} {
+    error [format "setup slack at global route is %.1f ps, below the floor of -%s ps" $slack $route_slack_floor]
+}
+
+# detailed route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log -verbose 1
+check_antennas -report_file $out/reports/antennas.txt
+
+# a routed checkpoint ahead of fill, which can fail on a missing filler
+write_db $out/6_2_route.odb
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $out/6_2_route.odb

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are at SS with 5%
+derates and 30 ps setup uncertainty, hold at the worse of SS and FF. A dash
+means the stage did not produce the figure. The records beside this table
+give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first placement (commit 589ce86)
+     - tile
+     - placement
+     - -245
+     - -46,200
+     - \-
+     - \-
+     - \-
+     - 87.7 x 58.3 um
+     - tile_placement
+   * - placement with repair (commit 589ce86)
+     - tile
+     - placement
+     - -5.9
+     - -18
+     - \-
+     - \-
+     - \-
+     - 2,993 um2 cells, 62% utilization
+     - tile_placement
+   * - placement (commit 1edcc05)
+     - top
+     - placement
+     - -12.1
+     - -31
+     - \-
+     - \-
+     - \-
+     - 736.1 x 280.8 um, 69,611 own cells
+     - top_placement
+   * - global route (commit 1edcc05)
+     - top
+     - global route
+     - -236
+     - -283,600
+     - \-
+     - 1,513 gcells
+     - \-
+     - as above
+     - top_placement
