@@ -471,6 +471,15 @@ def saturation_run(up_cycles, down_cycles):
     return acts, [rise] * up_cycles + [fall] * down_cycles
 
 
+def high_bit_run():
+    # eight cycles of 2^24 put lanes 0 and 1 on exactly 2^27, and the last
+    # cycle adds 3 to lane 0, so bit 27 alone decides the 8-bit clamp
+    acts, wgts = saturation_run(8, 0)
+    acts = acts + [pack_halves([3, 0, 0, 0])]
+    wgts = wgts + [pack_bytes([1] + [0] * 31)]
+    return acts, wgts
+
+
 def case_tile_random():
     rng = np.random.default_rng(2001)
     tile = TileStimulus(rng)
@@ -494,6 +503,7 @@ def case_tile_random():
         runs.append((layer, shift, [pack_bytes([255] * 8)] * cycles, [pack_bytes([weight] * 32)] * cycles))
     runs.append((1, 24) + saturation_run(140, 10))
     runs.append((1, 24) + saturation_run(140, 130))
+    runs.append((1, 0) + high_bit_run())
     order = rng.permutation(len(runs))
 
     for position, index in enumerate(order):
