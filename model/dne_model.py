@@ -649,7 +649,14 @@ def tile_result(layer, shift, totals):
 def tile_results(lines):
     totals = [0, 0, 0, 0]
     results = []
-    for line in lines:
+    result_lines = []
+    for index, line in enumerate(lines):
+        if line[0] == "reset":
+            # a result still in the tile's pipeline is removed by the reset
+            while result_lines and index - result_lines[-1] <= 4:
+                result_lines.pop()
+                results.pop()
+            continue
         if line[0] != "tap":
             continue
         _, valid, first, last, layer, shift, act, wgt = line
@@ -661,4 +668,5 @@ def tile_results(lines):
             totals[lane] = int(accumulate(base, tile_dot(layer, act, weights)))
         if last:
             results.append(tile_result(layer, shift, totals))
+            result_lines.append(index)
     return results

@@ -513,6 +513,9 @@ def case_tile_random():
         elif rng.random() < 0.3:
             tile.idle(int(rng.integers(1, 5)))
         tile.run(*runs[index])
+        # this reset cuts the run's result out of the pipeline
+        if position == len(order) // 4:
+            tile.reset(RESET_CYCLES)
     tile.idle(4)
     return tile.lines, "random tile runs of all layers with forced ties and saturations"
 

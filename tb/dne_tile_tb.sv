@@ -199,6 +199,16 @@ module dne_tile_tb;
     return 0;
   endfunction
 
+  // A reset that reaches the tile logic while a result is inside the
+  // pipeline must remove it (the tile logic is reset one edge after each
+  // low sample of rst_n).
+  function automatic bit reset_inside(input int capture_edge);
+    for (int edge_index = capture_edge + 1; edge_index <= capture_edge + RESULT_EDGES - 3; edge_index++)
+      if (reset_at_edge.exists(edge_index) && reset_at_edge[edge_index])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic observe();
     bit allowed;
     bit required;
@@ -208,6 +218,8 @@ module dne_tile_tb;
     if (res_valid === 1'b1) begin
       if (!allowed)
         fail("res_valid without a last tap captured 7 edges before");
+      else if (reset_inside(capture_for[cycle]))
+        fail("result of a run that a reset cut inside the pipeline");
       if (expect_index >= expected.size())
         fail($sformatf("extra result %h", res_data));
       else if (res_data !== expected[expect_index])
