@@ -46,17 +46,24 @@ module dne_output_collector #(
     return (macro + 3 - int'(turn)) % 3;
   endfunction
 
+  logic [7:0]    segment_third;
+  logic [1:0]    segment_turn;
+  logic [7:0]    run_base;
+  logic [7:0]    run_base_next;
+  logic [1:0]    run_turn;
   logic [1:0]    queue_layer [4];
   logic [1:0]    queue_run [4];
-  logic [4:0]    queue_segment [4];
-  logic [1:0]    queue_slot [4];
+  logic [7:0]    queue_base [4];
+  logic [7:0]    queue_base_next [4];
+  logic [1:0]    queue_turn [4];
   logic          queue_last [4];
   logic [1:0]    queue_write;
   logic [1:0]    queue_read;
   logic [1:0]    head_layer;
   logic [1:0]    head_run;
-  logic [4:0]    head_segment;
-  logic [1:0]    head_slot;
+  logic [7:0]    head_base;
+  logic [7:0]    head_base_next;
+  logic [1:0]    head_turn;
   logic          head_last;
 
   logic [TILES-1:0]    result_valid;
@@ -69,19 +76,21 @@ module dne_output_collector #(
   logic [2:0]          assembly_clk;
   logic [255:0]        ring_word [WORDS];
 
+  logic          write_start;
   logic          write_active;
-  logic [1:0]    write_layer;
   logic [1:0]    write_cycle;
   logic [1:0]    write_cycles;
-  logic [7:0]    write_base;
   logic [1:0]    write_turn;
   logic [3:0]    write_words;
-  logic [7:0]    head_third;
-  logic [1:0]    head_turn;
-  logic [255:0]  three_word [3];
-  logic [255:0]  three_data [3];
+  logic          two_write;
+  logic [7:0]    two_address;
+  logic [2:0]    three_write;
   logic [7:0]    three_address [3];
-  logic [2:0]    three_valid;
+  logic [2:0]    three_cycle_pick;
+  logic [2:0]    three_bus_pick [3];
+  logic [255:0]  three_word [3];
+  logic [2:0]    three_first;
+  logic [2:0]    three_next;
 
   logic [15:0]   residual [TILES];
   logic [TILES-1:0] residual_clk;
@@ -97,6 +106,32 @@ module dne_output_collector #(
   logic          port_load;
   logic          port_clk;
   logic [63:0]   port_data;
+
+  // Ring base of the run's segment, ready one cycle before the run's last tap. The segment changes at least six
+  // cycles and the slots at least one cycle before that tap. Word 8n of layer two is word (8n)/3 of macro
+  // (8n) mod 3 in the layer-three ring.
+  always_comb begin
+    segment_third = '0;
+    segment_turn = '0;
+    for (int n = 0; n < 32; n++) begin
+      if (32'(segment) == n) begin
+        segment_third = 8'(8 * n / 3);
+        segment_turn = 2'(8 * n % 3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_layer == 2'd1) begin
+      run_base <= 8'(50 * 32'(layer_two_slot)) + {2'b00, segment, 1'b0};
+      run_base_next <= 8'(50 * 32'(layer_two_slot)) + {2'b00, segment, 1'b0} + 8'd1;
+      run_turn <= '0;
+    end else begin
+      run_base <= 8'(54 * 32'(layer_three_slot)) + segment_third;
+      run_base_next <= 8'(54 * 32'(layer_three_slot)) + segment_third + 8'd1;
+      run_turn <= segment_turn;
+    end
+  end
 
   // run entries, pushed with the run's last tap and taken with its results
   always_ff @(posedge clk) begin
@@ -118,23 +153,26 @@ module dne_output_collector #(
       for (int e = 0; e < 4; e++) begin
         queue_layer[e] <= '0;
         queue_run[e] <= '0;
-        queue_segment[e] <= '0;
-        queue_slot[e] <= '0;
+        queue_base[e] <= '0;
+        queue_base_next[e] <= '0;
+        queue_turn[e] <= '0;
         queue_last[e] <= 1'b0;
       end
     end else if (issue_tap & issue_last) begin
       queue_layer[queue_write] <= issue_layer;
       queue_run[queue_write] <= issue_run;
-      queue_segment[queue_write] <= segment;
-      queue_slot[queue_write] <= (issue_layer == 2'd1) ? layer_two_slot : layer_three_slot;
+      queue_base[queue_write] <= run_base;
+      queue_base_next[queue_write] <= run_base_next;
+      queue_turn[queue_write] <= run_turn;
       queue_last[queue_write] <= issue_segment_last;
     end
   end
 
   assign head_layer = queue_layer[queue_read];
   assign head_run = queue_run[queue_read];
-  assign head_segment = queue_segment[queue_read];
-  assign head_slot = queue_slot[queue_read];
+  assign head_base = queue_base[queue_read];
+  assign head_base_next = queue_base_next[queue_read];
+  assign head_turn = queue_turn[queue_read];
   assign head_last = queue_last[queue_read];
 
   // collector input register
@@ -191,70 +229,92 @@ module dne_output_collector #(
     end
   end
 
-  // word 8n of layer two is word (8n)/3 of macro (8n) mod 3, with x/3 = (171x) >> 9 below 256
-  assign head_third = 8'((32'(head_segment) * 8 * 171) >> 9);
-  assign head_turn = 2'(32'(head_segment) * 8 - 3 * 32'(head_third));
+  // Ring writes are driven from registers. In write cycle k, macro m of the layer-three ring takes word
+  // 3k + bus_of(m, turn), one address further on where m < turn.
+  assign write_start = arrived & (head_layer != 2'd3) & (head_run == 2'd3);
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      three_first[m] = (head_layer == 2'd2) & (bus_of(m, head_turn) < (head_last ? LAST_WORDS : WORDS));
+      three_next[m] = ~two_write & (3 * (int'(write_cycle) + 1) + bus_of(m, write_turn) < int'(write_words));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_active <= 1'b0;
-      write_layer <= '0;
       write_cycle <= '0;
       write_cycles <= '0;
-      write_base <= '0;
       write_turn <= '0;
       write_words <= '0;
-    end else if (arrived & (head_layer != 2'd3) & (head_run == 2'd3)) begin
+      two_write <= 1'b0;
+      three_write <= '0;
+    end else if (write_start) begin
       write_active <= 1'b1;
-      write_layer <= head_layer;
       write_cycle <= '0;
+      write_turn <= head_turn;
+      two_write <= head_layer == 2'd1;
+      three_write <= three_first;
       if (head_layer == 2'd1) begin
         write_cycles <= 2'd1;
-        write_base <= 8'(50 * 32'(head_slot)) + {2'b00, head_segment, 1'b0};
-        write_turn <= '0;
         write_words <= 4'(WORDS);
       end else begin
         write_cycles <= head_last ? 2'((LAST_WORDS + 2) / 3 - 1) : 2'((WORDS + 2) / 3 - 1);
-        write_base <= 8'(54 * 32'(head_slot)) + head_third;
-        write_turn <= head_turn;
         write_words <= head_last ? 4'(LAST_WORDS) : 4'(WORDS);
       end
     end else if (write_active) begin
       write_cycle <= write_cycle + 2'd1;
+      three_write <= three_next;
       if (write_cycle == write_cycles) begin
         write_active <= 1'b0;
+        two_write <= 1'b0;
+        three_write <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_start) begin
+      two_address <= head_base;
+      three_cycle_pick <= 3'b001;
+      for (int m = 0; m < 3; m++) begin
+        three_address[m] <= (m < int'(head_turn)) ? head_base_next : head_base;
+        three_bus_pick[m] <= 3'(1) << bus_of(m, head_turn);
+      end
+    end else if (write_active) begin
+      two_address <= two_address + 8'd1;
+      three_cycle_pick <= three_cycle_pick << 1;
+      for (int m = 0; m < 3; m++) begin
+        three_address[m] <= three_address[m] + 8'd1;
       end
     end
   end
 
   // layer-two ring: word m, then word m + 4, into macro m
   for (genvar m = 0; m < 4; m++) begin : g_two
-    assign l2_write[m] = write_active & (write_layer == 2'd1);
-    assign l2_write_address[m] = write_base + 8'(write_cycle);
+    assign l2_write[m] = two_write;
+    assign l2_write_address[m] = two_address;
     assign l2_write_data[m] = write_cycle[0] ? ring_word[m + 4] : ring_word[m];
   end
 
-  // layer-three ring: words 3k to 3k + 2 in cycle k, turned to their macros
+  // layer-three ring: words 3k to 3k + 2 in cycle k, turned to their macros by one-hot selects
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      three_word[b] = ring_word[b];
-      if (write_cycle == 2'd1) begin
-        three_word[b] = ring_word[3 + b];
-      end else if (write_cycle == 2'd2 && b < 2) begin
-        three_word[b] = ring_word[6 + b];
+      three_word[b] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (3 * k + b < WORDS) begin
+          three_word[b] = three_word[b] | ({256{three_cycle_pick[k]}} & ring_word[3 * k + b]);
+        end
       end
-      three_valid[b] = write_active & (write_layer == 2'd2) & (3 * 32'(write_cycle) + b < 32'(write_words));
-    end
-    for (int m = 0; m < 3; m++) begin
-      l3_write[m] = three_valid[bus_of(m, write_turn)];
-      three_address[m] = write_base + 8'(write_cycle) + ((int'(write_turn) + bus_of(m, write_turn) >= 3) ? 8'd1 : 8'd0);
-      three_data[m] = three_word[bus_of(m, write_turn)];
     end
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_three
+    assign l3_write[m] = three_write[m];
     assign l3_write_address[m] = three_address[m];
-    assign l3_write_data[m] = three_data[m];
+    assign l3_write_data[m] = ({256{three_bus_pick[m][0]}} & three_word[0]) |
+                              ({256{three_bus_pick[m][1]}} & three_word[1]) |
+                              ({256{three_bus_pick[m][2]}} & three_word[2]);
   end
 
   // residual row, loaded field by field from the input ring

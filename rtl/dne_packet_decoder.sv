@@ -57,6 +57,7 @@ module dne_packet_decoder (
   logic         buffer_full;
 
   logic         accept;
+  logic         payload_ready;
   logic         in_header;
   logic         in_payload;
   logic         sync_ok;
@@ -76,6 +77,7 @@ module dne_packet_decoder (
   logic         last_beat;
   logic         payload_error;
   logic         packet_error;
+  logic         error_pending;
   logic         config_apply;
   logic         weights_start;
   logic         weights_complete;
@@ -101,11 +103,14 @@ module dne_packet_decoder (
   assign plane_hold = is_plane & ~in_last & cfg_valid & weights_valid & (slots_used == RING_SLOTS);
   assign status_hold = is_status & status_request;
 
+  // Payload beats are taken without the header decode and the reset, which keeps both out of the enables of the
+  // word registers. Every control register that a payload beat moves has its own reset.
   assign buffer_full = buffer_count[2];
-  assign in_ready = rst_n & ~buffer_full & ~((state == HEADER) & (config_hold | plane_hold | status_hold));
+  assign payload_ready = ~buffer_full;
+  assign in_ready = rst_n & payload_ready & ~((state == HEADER) & (config_hold | plane_hold | status_hold));
   assign accept = in_valid & in_ready;
   assign in_header = accept & (state == HEADER);
-  assign in_payload = accept & ((state == WEIGHTS) | (state == PLANE));
+  assign in_payload = in_valid & payload_ready & ((state == WEIGHTS) | (state == PLANE));
 
   // header checks
   assign config_error = is_config & (~in_last | input_open | (in_data[7:0] == 8'd0));
@@ -217,7 +222,7 @@ module dne_packet_decoder (
   always_ff @(posedge clk) begin
     if (in_payload & (state == WEIGHTS) & (beat[1:0] == 2'd3)) begin
       wmem_address <= beat[9:2];
-      wmem_data <= word;
+      wmem_data <= {in_data, assembly};
     end
   end
 
@@ -252,9 +257,12 @@ module dne_packet_decoder (
   assign input_open = planes_left != 9'd0;
 
   // status request and errors
+  // An error is counted one cycle after its beat. A status reply samples the count no earlier than two cycles
+  // after the beat before its header, so every reply still sees every earlier error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_request <= 1'b0;
+      error_pending <= 1'b0;
       error_count <= '0;
     end else begin
       if (status_sent) begin
@@ -262,7 +270,8 @@ module dne_packet_decoder (
       end else if (in_header & is_status & ~status_error) begin
         status_request <= 1'b1;
       end
-      if (packet_error & (error_count != 8'd255)) begin
+      error_pending <= packet_error;
+      if (error_pending & (error_count != 8'd255)) begin
         error_count <= error_count + 8'd1;
       end
     end

@@ -89,6 +89,13 @@ module dne_sequencer #(
   logic        brick_start;
   logic [5:0]  advanced_x;
   logic        wraps;
+  logic        cycle_count;
+  logic        segment_count;
+  logic [3:0][7:0] cycle_bytes;
+  logic [1:0][7:0] segment_bytes;
+  logic [3:0]  cycles_step;
+  logic [2:0]  cycles_full;
+  logic        segments_full;
 
   // layer geometry
   always_comb begin
@@ -320,18 +327,49 @@ module dne_sequencer #(
     end
   end
 
-  // layer-two counters for the status reply
+  // Layer-two counters for the status reply, counted by bytes. A byte steps when every byte below it is full,
+  // and each byte keeps a flag of being full, so that no carry runs through more than one byte in a cycle.
+  assign cycle_count = (state == TAPS) & (layer == 2'd2);
+  assign segment_count = cycle_count & segment_end;
+
+  assign cycles_step[0] = cycle_count;
+  assign cycles_step[1] = cycle_count & cycles_full[0];
+  assign cycles_step[2] = cycle_count & cycles_full[0] & cycles_full[1];
+  assign cycles_step[3] = cycle_count & cycles_full[0] & cycles_full[1] & cycles_full[2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      layer_two_cycles <= '0;
-      layer_two_segments <= '0;
-    end else if (state == TAPS && layer == 2'd2) begin
-      layer_two_cycles <= layer_two_cycles + 32'd1;
-      if (segment_end) begin
-        layer_two_segments <= layer_two_segments + 16'd1;
+      cycle_bytes <= '0;
+      cycles_full <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (cycles_step[k]) begin
+          cycle_bytes[k] <= cycle_bytes[k] + 8'd1;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (cycles_step[k]) begin
+          cycles_full[k] <= cycle_bytes[k] == 8'hfe;
+        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_bytes <= '0;
+      segments_full <= 1'b0;
+    end else if (segment_count) begin
+      segment_bytes[0] <= segment_bytes[0] + 8'd1;
+      segments_full <= segment_bytes[0] == 8'hfe;
+      if (segments_full) begin
+        segment_bytes[1] <= segment_bytes[1] + 8'd1;
+      end
+    end
+  end
+
+  assign layer_two_cycles = cycle_bytes;
+  assign layer_two_segments = segment_bytes;
 
   assign busy = state != IDLE;
   assign issue_tap = state == TAPS;

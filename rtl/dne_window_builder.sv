@@ -83,13 +83,16 @@ module dne_window_builder #(
   logic        layer_three;
 
   // layer-one reads, one segment ahead
-  logic [4:0]  read_index;
   logic [3:0]  row;
   logic [1:0]  row_word;
-  logic [1:0]  row_dz;
   logic [1:0]  row_dy;
-  logic [9:0]  row_start;
-  logic [2:0]  row_slot;
+  logic [7:0]  plane_base [3];
+  logic [5:0]  row_first [3];
+  logic [3:0]  row_offset [3];
+  logic [2:0]  row_third;
+  logic [7:0]  row_address [1:8];
+  logic [7:0]  row_next_address;
+  logic [7:0]  read_address;
   logic        row_needed;
   logic        row_read;
 
@@ -100,17 +103,9 @@ module dne_window_builder #(
   logic [4:0]  target_segment;
   logic        group_read;
   logic        group_direct;
+  logic        group_current;
   logic [1:0]  group;
-  logic [3:0]  group_window;
-  logic [8:0]  group_base;
-  logic [4:0]  group_segment;
-  logic [1:0]  group_dz;
-  logic [1:0]  group_dy;
-  logic [7:0]  first_word;
-  logic [7:0]  bus_word [3];
   logic [2:0]  bus_read;
-  logic [1:0]  two_slot;
-  logic [1:0]  three_slot;
   logic [7:0]  three_address;
   logic [3:0]  l2_read_next;
   logic [7:0]  l2_address_next [4];
@@ -119,10 +114,29 @@ module dne_window_builder #(
   logic [7:0]  two_address [4];
   logic [7:0]  three_read_address;
 
+  // ring addresses of the target window, two cycles ahead of its reads
+  logic [7:0]  two_slot_base [3];
+  logic [7:0]  three_slot_base [3];
+  logic [1:0]  ahead_dz;
+  logic [1:0]  ahead_dy;
+  logic [8:0]  ahead_base;
+  logic [5:0]  ahead_row;
+  logic [5:0]  ahead_current_row;
+  logic [5:0]  group_reach [4];
+  logic [1:0]  group_spacing [4][4];
+  logic [7:0]  two_target [4][4];
+  logic [3:0]  two_hit [4];
+  logic [1:0]  two_turn [4];
+  logic [7:0]  three_target [3];
+  logic [7:0]  three_current [3];
+
   // residual reads
   logic        residual_read;
   logic [8:0]  residual_start;
-  logic [2:0]  residual_slot;
+  logic [7:0]  residual_base;
+  logic [7:0]  residual_address;
+  logic [7:0]  residual_second;
+  logic [3:0]  residual_offset;
   logic        copy;
 
   // commands of the reads in flight
@@ -196,18 +210,63 @@ module dne_window_builder #(
   assign layer_two = issue_layer == 2'd2;
   assign layer_three = issue_layer == 2'd3;
 
-  // layer-one row words: three read slots a row, rows in order
-  always_comb begin
-    read_index = issue_index - 5'd1;
-    row = 4'(read_index / 5'd3);
-    row_word = 2'(read_index % 5'd3);
-    row_dz = 2'(row / 4'd3);
-    row_dy = 2'(row % 4'd3);
-    row_start = 10'(next_base) + 10'(22 * 32'(row_dy));
-    row_slot = 3'((32'(input_slot) + 32'(row_dz)) % 6);
-    row_needed = (row_word != 2'd2) | (row_start[3:0] >= 4'd13);
-    row_read = layer_one & ((issue_tap & next_valid) | issue_prefetch) & (issue_index != 5'd0) & row_needed;
+  // layer-one read position, one behind issue_index, three read slots a row
+  always_ff @(posedge clk) begin
+    if (!rst_n || (issue_index == 5'd0)) begin
+      row <= '0;
+      row_word <= '0;
+      row_dy <= '0;
+    end else if (row_word == 2'd2) begin
+      row <= row + 4'd1;
+      row_word <= '0;
+      row_dy <= (row_dy == 2'd2) ? 2'd0 : row_dy + 2'd1;
+    end else begin
+      row_word <= row_word + 2'd1;
+    end
   end
+
+  // Row starts follow next_base and input_slot one and two cycles late. Every change of either comes with
+  // issue_index at 0, and row r is first needed at index 3r + 1, so row 0 alone is taken straight from them.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 3; d++) begin
+      plane_base[d] <= input_base(3'((32'(input_slot) + d) % 6));
+      row_first[d] <= 6'((32'(next_base) + 22 * d) >> 4);
+      row_offset[d] <= 4'(32'(next_base) + 22 * d);
+      row_third[d] <= 4'(32'(next_base) + 22 * d) >= 4'd13;
+    end
+    for (int r = 1; r < 9; r++) begin
+      row_address[r] <= plane_base[r / 3] + 8'(row_first[r % 3]);
+    end
+  end
+
+  always_comb begin
+    row_next_address = read_address + 8'd1;
+    if (row_word == 2'd2) begin
+      case (row)
+        4'd0: row_next_address = row_address[1];
+        4'd1: row_next_address = row_address[2];
+        4'd2: row_next_address = row_address[3];
+        4'd3: row_next_address = row_address[4];
+        4'd4: row_next_address = row_address[5];
+        4'd5: row_next_address = row_address[6];
+        4'd6: row_next_address = row_address[7];
+        default: row_next_address = row_address[8];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_address <= '0;
+    end else if (issue_index == 5'd0) begin
+      read_address <= input_base(input_slot) + 8'(next_base[8:4]);
+    end else begin
+      read_address <= row_next_address;
+    end
+  end
+
+  assign row_needed = (row_word != 2'd2) | row_third[row_dy];
+  assign row_read = layer_one & ((issue_tap & next_valid) | issue_prefetch) & (issue_index != 5'd0) & row_needed;
 
   // the window after the current one, or the first of the next run
   always_comb begin
@@ -233,10 +292,8 @@ module dne_window_builder #(
   always_comb begin
     group_read = 1'b0;
     group_direct = 1'b0;
+    group_current = 1'b0;
     group = '0;
-    group_window = target_window;
-    group_base = target_base;
-    group_segment = target_segment;
     if (layer_two & (issue_tap | issue_prefetch) & (issue_sub >= 3'd2)) begin
       group_read = target_valid;
       group = 2'(issue_sub - 3'd2);
@@ -257,59 +314,89 @@ module dne_window_builder #(
           group_read = 1'b1;
           group_direct = 1'b1;
           group = 2'd2;
-          group_window = '0;
-          group_base = segment_base;
-          group_segment = segment;
         end
       end else if ((issue_sub >= 3'd1) & (issue_sub <= 3'd3)) begin
         // second read of the last window, for the latency bound
         group_read = 1'b1;
         group_direct = 1'b1;
+        group_current = 1'b1;
         group = 2'(issue_sub - 3'd1);
-        group_window = 4'd8;
-        group_base = segment_base;
-        group_segment = segment;
       end else if (issue_sub >= 3'd4) begin
         group_read = target_valid;
         group = 2'(issue_sub - 3'd4);
       end
     end
-    group_dz = 2'(group_window / 4'd3);
-    group_dy = 2'(group_window % 4'd3);
   end
 
-  // ring addresses of the group
+  // Ring addresses are prepared two cycles before their reads. A window's reads start two slots or more into
+  // it, and the direct read in slot 0 of a run takes the target seen in slot 4 of the last window before it.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 3; d++) begin
+      two_slot_base[d] <= layer_two_base(2'(layer_two_slot + 2'd1 + 2'(d)));
+      three_slot_base[d] <= layer_three_base(2'((32'(layer_three_slot) + 1 + d) % 3));
+    end
+    ahead_dz <= 2'(target_window / 4'd3);
+    ahead_dy <= 2'(target_window % 4'd3);
+    ahead_base <= target_base;
+    ahead_row <= 6'(target_segment) + 6'(target_window % 4'd3);
+    ahead_current_row <= 6'(segment) + 6'd2;
+  end
+
+  // group g starts at word ahead_base / 2 + 10 dy + 3 g, and macro m takes the one of its words that is m mod 4
   always_comb begin
-    two_slot = 2'(layer_two_slot + 2'd1 + group_dz);
-    three_slot = 2'((32'(layer_three_slot) + 1 + 32'(group_dz)) % 3);
-    first_word = 8'((32'(group_base) + 20 * 32'(group_dy) + 6 * 32'(group)) / 2);
-    three_address = layer_three_base(three_slot) + 8'(3 * (32'(group_segment) + 32'(group_dy))) + 8'(group);
+    for (int g = 0; g < 4; g++) begin
+      group_reach[g] = 6'(ahead_base[2:1]) + 6'(10 * 32'(ahead_dy)) + 6'(3 * g);
+      for (int m = 0; m < 4; m++) begin
+        group_spacing[g][m] = 2'(m - 32'(group_reach[g][1:0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      two_turn[g] <= group_reach[g][1:0];
+      for (int m = 0; m < 4; m++) begin
+        two_hit[g][m] <= (g == 3) ? (group_spacing[g][m] == 2'd0) : (group_spacing[g][m] != 2'd3);
+        two_target[g][m] <= two_slot_base[ahead_dz] + 8'(ahead_base[8:3]) + 8'(group_reach[g][5:2]) +
+                            8'(m < 32'(group_reach[g][1:0]));
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      three_target[g] <= three_slot_base[ahead_dz] + 8'(3 * 32'(ahead_row)) + 8'(g);
+      three_current[g] <= three_slot_base[2] + 8'(3 * 32'(ahead_current_row)) + 8'(g);
+    end
+  end
+
+  // ring ports of the group
+  always_comb begin
     for (int b = 0; b < 3; b++) begin
-      bus_word[b] = first_word + 8'(b);
       bus_read[b] = group_read & ((group != 2'd3) | (b == 0));
       bus_select_next[b] = '0;
     end
     for (int m = 0; m < 4; m++) begin
-      l2_read_next[m] = 1'b0;
-      l2_address_next[m] = '0;
+      l2_read_next[m] = layer_two & group_read & two_hit[group][m];
+      l2_address_next[m] = two_target[group][m];
       for (int b = 0; b < 3; b++) begin
-        if (layer_two & bus_read[b] & (32'(bus_word[b][1:0]) == m)) begin
-          l2_read_next[m] = 1'b1;
-          l2_address_next[m] = layer_two_base(two_slot) + 8'(bus_word[b][7:2]);
-          bus_select_next[b][m] = 1'b1;
-        end
+        bus_select_next[b][m] = layer_two & bus_read[b] & (2'(two_turn[group] + 2'(b)) == 2'(m));
       end
     end
     for (int b = 0; b < 3; b++) begin
       l3_read_next[b] = layer_three & bus_read[b];
       bus_select_next[b][4 + b] = layer_three & bus_read[b];
     end
+    three_address = group_current ? three_current[group] : three_target[group];
   end
 
-  // residual row of the segment, two words late in the run
+  // residual row of the segment, two words late in the run, from addresses settled long before
   assign residual_read = layer_three & issue_tap & (issue_window == 4'd8) & (issue_sub >= 3'd4);
-  assign residual_start = 9'(22 * 32'(segment) + 69);
-  assign residual_slot = 3'((32'(input_slot) + 4) % 6);
+
+  always_ff @(posedge clk) begin
+    residual_start <= 9'(22 * 32'(segment) + 69);
+    residual_base <= input_base(3'((32'(input_slot) + 4) % 6));
+    residual_address <= residual_base + 8'(residual_start[8:4]);
+    residual_offset <= residual_start[3:0];
+    residual_second <= residual_address + 8'd1;
+  end
 
   // window or segment start
   assign copy = issue_tap & (layer_one ? ((issue_run == 2'd0) & (issue_cycle == 6'd0)) : (issue_sub == 3'd0));
@@ -336,9 +423,9 @@ module dne_window_builder #(
       three_read_address <= '0;
     end else begin
       if (residual_read) begin
-        in_address <= input_base(residual_slot) + 8'(residual_start[8:4]) + 8'(issue_sub[0]);
+        in_address <= issue_sub[0] ? residual_second : residual_address;
       end else begin
-        in_address <= input_base(row_slot) + 8'(row_start[9:4]) + 8'(row_word);
+        in_address <= read_address;
       end
       for (int m = 0; m < 4; m++) begin
         two_address[m] <= l2_address_next[m];
@@ -386,7 +473,7 @@ module dne_window_builder #(
       issued_row_load <= row_read;
       issued_row <= row;
       issued_word <= row_word;
-      issued_offset <= row_start[3:0];
+      issued_offset <= row_offset[row_dy];
       issued_group_load <= group_read;
       issued_group_direct <= group_direct;
       issued_group <= group;
@@ -395,9 +482,9 @@ module dne_window_builder #(
       end
       issued_residual_load <= residual_read;
       issued_residual_word <= issue_sub[0];
-      issued_residual_offset <= residual_start[3:0];
+      issued_residual_offset <= residual_offset;
       issued_copy <= copy;
-      issued_amount <= residual_read ? residual_start[3:0] : row_start[3:0] - {row[1:0], 2'b00};
+      issued_amount <= residual_read ? residual_offset : row_offset[row_dy] - {row[1:0], 2'b00};
       issued_tap <= issue_tap;
       issued_first <= issue_first;
       issued_last <= issue_last;
@@ -536,8 +623,15 @@ module dne_window_builder #(
 
     logic [15:0] stored;
 
-    always_ff @(posedge gated_clk) begin
-      stored <= merged[field_slot(f) % 3][16 * (f % 16) +: 16];
+    // row tails past slot 9 take only row words
+    if (field_slot(f) <= 9) begin : g_merged
+      always_ff @(posedge gated_clk) begin
+        stored <= merged[field_slot(f) % 3][16 * (f % 16) +: 16];
+      end
+    end else begin : g_row
+      always_ff @(posedge gated_clk) begin
+        stored <= aligned_data[16 * (f % 16) +: 16];
+      end
     end
 
     assign next_field[f] = stored;
@@ -557,10 +651,11 @@ module dne_window_builder #(
 
     logic [16*COUNT-1:0] stored;
 
+    // direct loads happen only in layer three, so they take the buses and never the input ring
     if (s <= 8) begin : g_direct
       always_ff @(posedge gated_clk) begin
         for (int n = 0; n < COUNT; n++) begin
-          stored[16 * n +: 16] <= current_direct[s] ? merged[s % 3][16 * n +: 16] : next_field[FIRST + n];
+          stored[16 * n +: 16] <= current_direct[s] ? bus_data[s % 3][16 * n +: 16] : next_field[FIRST + n];
         end
       end
     end else begin : g_copy
