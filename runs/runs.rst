@@ -59,3 +59,13 @@ give the causes and fixes.
      - \-
      - as above
      - top_placement
+   * - second placement (commit 3b87f14)
+     - top
+     - placement
+     - -43.0
+     - -86
+     - \-
+     - \-
+     - \-
+     - 66,951 own cells
+     - top_placement

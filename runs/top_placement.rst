@@ -47,3 +47,34 @@ about 20 to 25 um too low for this router. M6 over the tile rows is almost
 unused. The timing with global-route parasitics was not broken down by path.
 
 Not run: the clock tree, detailed routing, hold and the fast corner.
+
+Second placement, pipelined top RTL
+-----------------------------------
+
+The paths above were closed in the RTL (commit 3b87f14): the ring addresses
+are computed ahead into registers, the layer-two and layer-three window
+addresses two cycles ahead, the status counters count in bytes with
+registered carries, the decoder's payload enable no longer includes the
+header decode or the reset, and the collector's write addresses and enables
+are registers, with the layer-three write data behind a two-level mux with
+registered selects. The window load enables were not changed. A trace bench
+that logs every SRAM access, every valid tile input and every port in each
+cycle gave identical traces before and after over all ten bench cases.
+
+==============================  ===============  ================
+Point                           first placement  second placement
+==============================  ===============  ================
+after ``repair_design``         -186.5 ps        -92.7 ps
+endpoints failing then          1,226            3
+after ``repair_timing``         -12.1 ps         -43.0 ps
+TNS after ``repair_timing``     -31 ps           -86 ps
+zero-wire slack of synthesis    -135.7 ps        +120.5 ps
+top's own cells, placed         69,611           66,951
+==============================  ===============  ================
+
+The worst path after repair is now the input port ``scan_in[7]`` into tile
+7 in functional mode (-43 ps), which is a pin-placement and constraint
+matter of the flow. The top's own register paths that still fail are the
+configuration register enables from the stream data (-7.5 ps, five
+endpoints, left because registering the header decode would delay
+``cfg_valid`` by a cycle) and one layer-three write-data path (-3.2 ps).

@@ -25,17 +25,17 @@ estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clock | 943 ps | tile WNS -5.9 ps, top WNS -12.1 ps after placement | tile and top placement |
+| clock | 943 ps | tile WNS -5.9 ps, top WNS -43.0 ps (a scan input port; the top's own registers -7.5 ps) after placement | tile and top placement |
 | top after global route | 943 ps, no overflow | WNS -236 ps, 1,513 overflowing gcells | top placement |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 18 worst (17/17/18/18 by beat), 20 with two spine stages | `make latency` |
-| cells | about 400,000 placed | 444,267 placed (16 x 23,416 + 69,611) | cell counts |
-| top's own cells | 32,000 (sign-off limit, 1.5 x for synthesis) | 57,058 synthesized | cell counts |
+| cells | about 400,000 placed | 441,607 placed (16 x 23,416 + 66,951) | cell counts |
+| top's own cells | 32,000 (sign-off limit, 1.5 x for synthesis) | 57,140 synthesized | cell counts |
 | tile outline | 1.5:1, 60% start, pins on the spine edge | 87.7 x 58.3 um, 59.4% start, every pin on the south edge | floorplan check |
 | die outline | about 3:1 | 736.1 x 280.8 um, 2.62:1 | top placement |
 | channels between tiles | at most 10 um | 4.32 um | top placement |
-| SLVT share | at most 25% per level | tile 1.1%, top 1.1% (placed) | placement reports |
+| SLVT share | at most 25% per level | tile 1.1%, top 0.03% (placed) | placement reports |
 | static IR drop | tile 1.0%, top 2.0% | not measured | |
 | hold, scan shift, DRC, LVS | met | not run to the end yet | |
 
