@@ -383,13 +383,13 @@ Budgets
      - 21,639 synthesized, 23,416 placed
    * - top's own cells
      - 16,000 (plan), 32,000 in the sign-off limits
-     - 57,058 synthesized, 69,611 placed
+     - 57,140 synthesized, 66,951 placed
    * - whole block
      - about 400,000 placed
-     - 16 x 23,416 + 69,611 = 444,267 placed
+     - 16 x 23,416 + 66,951 = 441,607 placed
    * - SLVT share
      - at most 25% of each level
-     - tile 1.1%, top 1.1% (placed)
+     - tile 1.1%, top 0.03% (placed)
    * - static IR drop
      - tile 1.0%, top 2.0%, 3 mW per SRAM
      - not measured yet
@@ -402,10 +402,10 @@ Budgets
 
 ``TILES`` is 16. A segment must fill whole four-voxel beats in layer three,
 so 12 is the only other count that the schedule allows, and with 12 tiles
-the block would hold about 350,000 placed cells against 444,000 with 16.
+the block would hold about 350,000 placed cells against 442,000 with 16.
 The collector is written for 16 tiles. The top's own logic is about three
 times the plan's estimate, because the plan left out the window storage
-(about 5,960 flops and 1,152 element selects of up to 13 sources), the
+(about 6,000 flops and 1,152 element selects of up to 13 sources), the
 collector's segment buffer and the decoder's stream buffer. ``SPINE_STAGES``
 is 1, since every spine path closes in one cycle at placement (the worst,
 ``rst_n`` into the farthest tile, with 63 ps to spare).

@@ -11,7 +11,7 @@ if {![grt::have_routes]} {
     error "the database holds no global route"
 }
 estimate_parasitics -global_routing
-set slack [sta::worst_slack_cmd max]
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$slack < -$route_slack_floor} {
     error [format "setup slack at global route is %.1f ps, below the floor of -%s ps" $slack $route_slack_floor]
 }
