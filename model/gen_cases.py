@@ -128,10 +128,10 @@ def choose_shifts(volume, weights):
 def case_workload():
     rng = np.random.default_rng(1001)
     weights = random_weights(rng)
-    volume = smooth_volume(rng, 10)
+    volume = smooth_volume(rng, 14)
     shifts = choose_shifts(volume, weights)
     stimulus = Stimulus()
-    stimulus.config(4, shifts)
+    stimulus.config(8, shifts)
     stimulus.weights(model.weight_words(*weights))
     for index, voxels in enumerate(volume):
         stimulus.plane(voxels)
@@ -140,7 +140,7 @@ def case_workload():
     stimulus.wait(400)
     stimulus.status()
     stimulus.settle()
-    note = f"sustained brick of depth 4, shifts {shifts}, status during the brick and after the drain"
+    note = f"sustained brick of depth 8, shifts {shifts}, status during the brick and after the drain"
     return stimulus, note, ["row_cycles", "plane_cycles"]
 
 
