@@ -69,3 +69,13 @@ give the causes and fixes.
      - \-
      - 66,951 own cells
      - top_placement
+   * - tile back end (commit 81d16fc)
+     - tile
+     - detailed route, sign-off
+     - -32.9
+     - -76.9
+     - +25.8
+     - 0
+     - 0
+     - 71% utilization, 25,516 cells
+     - tile_backend

@@ -16,9 +16,9 @@ and results leave on a 64-bit valid-only stream at the east edge.
 
 The block is not signed off. The RTL, the model and the benches are
 complete at full size (16 tiles), and both levels are placed at 943 ps. The
-tile is being taken through scan, clock tree and routing; the top has been
-routed globally only. The figures below come from commit `aba8fbf` and the
-runs named beside them (records in `runs/`); every timing figure is at the
+tile is routed, with two sign-off misses left; the top has been routed
+globally only. The figures below come from commit `46998ad` and the runs
+named beside them (records in `runs/`); every timing figure is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty,
 with ideal clocks, and rests on the SRAMs' typical-only view, so it is an
 estimate.
@@ -37,7 +37,9 @@ estimate.
 | channels between tiles | at most 10 um | 4.32 um | top placement |
 | SLVT share | at most 25% per level | tile 1.1%, top 0.03% (placed) | placement reports |
 | static IR drop | tile 1.0%, top 2.0% | not measured | |
-| hold, scan shift, DRC, LVS | met | not run to the end yet | |
+| tile after routing | sign-off at every corner and mode | setup -32.9 ps (9 endpoints), 3 scan-enable pins 0.2 ps over the slew limit; hold, clocks, LVS, routing, equivalence, gate-level simulation and power pass | tile back end |
+| scan shift | every chain flushes | tile: 4 chains of 600 or 601 flops pass | `scripts/scan_shift.sh` |
+| top after placement | routed and signed off | not routed in detail yet | |
 
 Closed: the specification and interface, the design review table, the
 bit-exact model and its cases, the full RTL of both levels, the testbenches
@@ -45,13 +47,16 @@ bit-exact model and its cases, the full RTL of both levels, the testbenches
 latency and four-state reset checks, and both levels through placement with
 WNS better than -47 ps.
 
-Open: the top's own cell count over the sign-off size bar; the die outline
-at 2.62:1; the top's global-route overflow and timing on routed parasitics;
-scan, clock trees, routing, GDS and the full sign-off run of both levels;
-flat timing, IR drop and the hand-off views; mutant survivors that want
-better tests (tile: requantize bit 27, the tile's reset register; top: the
-fourth word of the stream buffer, depths of 8 and more, one window-load
-strobe, the SRAM test-mode gate).
+Open (each miss of a sign-off check is a row of `signoff/pending`): the
+tile's setup miss and scan-enable slew after routing; the top's own cell
+count over the sign-off size bar; the die outline at 2.62:1; the top's
+global-route overflow, clock tree, routing, GDS and sign-off run; flat
+timing across the levels, IR drop and the top's hand-off views; the bench
+runs take about 60 s together against an aim of 40 s; two top mutants
+survive (the fourth word of the stream buffer, which the layer-one read
+schedule leaves so little time to fill that no case reaches it, and the
+SRAM wrapper's test-mode gate, which functional runs hold off and the SRAM
+wrapper bench covers).
 
 ## Using the repository
 
