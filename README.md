@@ -53,8 +53,9 @@ count over the sign-off size bar; the die outline at 2.62:1; the top's
 global-route overflow, clock tree, routing, GDS and sign-off run; flat
 timing across the levels, IR drop and the top's hand-off views; the bench
 runs take about 60 s together against an aim of 40 s; two top mutants
-survive (the fourth word of the stream buffer, which the layer-one read
-schedule leaves so little time to fill that no case reaches it, and the
+survive (the fourth word of the stream buffer, which no case fills,
+since the layer-one reads leave the stream enough free cycles that it never
+gets four words ahead, and the
 SRAM wrapper's test-mode gate, which functional runs hold off and the SRAM
 wrapper bench covers).
 
