@@ -14,7 +14,7 @@ all: tile
 FORCE:
 
 .PHONY: all FORCE tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-scan tile-cts tile-groute tile-route \
-	tile-final tile-eco tile-gds tile-views tile-floorplan-check tile-final-check signoff-tile clean-tile
+	tile-final tile-gds tile-views tile-floorplan-check tile-final-check signoff-tile clean-tile
 
 # stage inputs
 rtl_files = $(shell echo 'source flow/$(1).tcl; puts $$rtl_files' | tclsh)
@@ -107,27 +107,20 @@ $(2)/6_final.odb: LEVEL = $(1)
 $(2)/6_final.odb: $(2)/6_final.sha
 	$$(call run,finish,$(OPENROAD) flow/scripts/finish.tcl)
 
-# timing and slew repair on the routed layout, then the same files again
-$(2)/7_eco.sha: $(2)/6_final.odb FORCE
-	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/eco.tcl)
-$(2)/7_eco.odb: LEVEL = $(1)
-$(2)/7_eco.odb: $(2)/7_eco.sha
-	$$(call run,eco,$(OPENROAD) flow/scripts/eco.tcl)
-
-$(2)/7_eco.gds.sha: $(2)/7_eco.odb FORCE
+$(2)/6_final.gds.sha: $(2)/6_final.odb FORCE
 	$$(call stamp,$$< flow/scripts/stream.py)
-$(2)/7_eco.gds: LEVEL = $(1)
-$(2)/7_eco.gds: $(2)/7_eco.gds.sha
-	$$(call run,gds,$(PYTHON_EXE) flow/scripts/stream.py $(1) $(2)/7_eco.def $$@)
+$(2)/6_final.gds: LEVEL = $(1)
+$(2)/6_final.gds: $(2)/6_final.gds.sha
+	$$(call run,gds,$(PYTHON_EXE) flow/scripts/stream.py $(1) $(2)/6_final.def $$@)
 
 # abstract and timing views, one corner a session
-$(2)/7_views.sha: $(2)/7_eco.odb FORCE
+$(2)/6_views.sha: $(2)/6_final.odb FORCE
 	$$(call stamp,$$< $$(call settings,$(1)) $$(call constraints,$(1)) flow/scripts/views.tcl)
-$(2)/7_views.txt: LEVEL = $(1)
-$(2)/7_views.txt: $(2)/7_views.sha
-	$$(call run,views_slow,env VIEW_CORNER=slow VIEW_SOURCE=$(2)/7_eco $(OPENROAD) flow/scripts/views.tcl)
-	$$(call run,views_typical,env VIEW_CORNER=typical VIEW_SOURCE=$(2)/7_eco $(OPENROAD) flow/scripts/views.tcl)
-	$$(call run,views_fast,env VIEW_CORNER=fast VIEW_SOURCE=$(2)/7_eco $(OPENROAD) flow/scripts/views.tcl)
+$(2)/6_views.txt: LEVEL = $(1)
+$(2)/6_views.txt: $(2)/6_views.sha
+	$$(call run,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl)
+	$$(call run,views_typical,env VIEW_CORNER=typical $(OPENROAD) flow/scripts/views.tcl)
+	$$(call run,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl)
 	@ls -l $(2)/views/$(1).lef $(2)/views/$(1)_*.lib > $$@
 endef
 
@@ -144,18 +137,17 @@ tile-cts: build/dne_tile/5_cts.odb
 tile-groute: build/dne_tile/6_1_groute.odb
 tile-route: build/dne_tile/6_2_route.odb
 tile-final: build/dne_tile/6_final.odb
-tile-eco: build/dne_tile/7_eco.odb
-tile-gds: build/dne_tile/7_eco.gds
-tile-views: build/dne_tile/7_views.txt
+tile-gds: build/dne_tile/6_final.gds
+tile-views: build/dne_tile/6_views.txt
 
 # placement targets, scan chains and Vt mix of the scanned design
 tile-floorplan-check: build/dne_tile/4_place.odb build/dne_tile/4_scan.odb
 	LEVEL=dne_tile $(OPENROAD) scripts/floorplan_check.tcl
 
 # the same on the final layout, and a shift through every chain of its netlist
-tile-final-check: build/dne_tile/7_eco.odb
-	LEVEL=dne_tile CHECK_DB=build/dne_tile/7_eco.odb $(OPENROAD) scripts/floorplan_check.tcl
-	scripts/scan_shift.sh build/dne_tile/7_eco.v build/dne_tile/reports/scan_chains.txt
+tile-final-check: build/dne_tile/6_final.odb
+	LEVEL=dne_tile CHECK_DB=build/dne_tile/6_final.odb $(OPENROAD) scripts/floorplan_check.tcl
+	scripts/scan_shift.sh build/dne_tile/6_final.v build/dne_tile/reports/scan_chains.txt
 
 signoff-tile: tile
 	signoff run signoff/dne_tile.toml -j 8 --out build/signoff/dne_tile

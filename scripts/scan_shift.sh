@@ -2,7 +2,7 @@
 # Usage: scripts/scan_shift.sh [NETLIST] [CHAIN_REPORT]
 set -euo pipefail
 
-netlist=${1:-build/dne_tile/7_eco.v}
+netlist=${1:-build/dne_tile/6_final.v}
 chains=${2:-build/dne_tile/reports/scan_chains.txt}
 work=${SCAN_SHIFT_DIR:-build/dne_tile/scan_shift}
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM

@@ -3,8 +3,8 @@ design = "designs/dne_tile.json"
 
 [files]
 synth = "build/dne_tile/1_synth.v"
-odb = "build/dne_tile/7_eco.odb"
-gds = "build/dne_tile/7_eco.gds"
+odb = "build/dne_tile/6_final.odb"
+gds = "build/dne_tile/6_final.gds"
 
 [[mode]]
 name = "func"

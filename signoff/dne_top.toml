@@ -22,7 +22,7 @@ model = ["models/fakeram7_256x256.sv"]
 [[macro]]
 name = "dne_tile"
 lef = "build/dne_tile/views/dne_tile.lef"
-gds = "build/dne_tile/7_eco.gds"
+gds = "build/dne_tile/6_final.gds"
 lib = { slow = "build/dne_tile/views/dne_tile_slow.lib", typical = "build/dne_tile/views/dne_tile_typical.lib", fast = "build/dne_tile/views/dne_tile_fast.lib" }
 
 [[inserted]]

@@ -2,8 +2,7 @@ source flow/scripts/setup.tcl
 set corner $::env(VIEW_CORNER)
 set views $out/views
 file mkdir $views
-set source $::env(VIEW_SOURCE)
-read_db $source.odb
+read_db $out/6_final.odb
 
 # ports as bus bits, as in the netlist of the top
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -19,7 +18,7 @@ source $kit_dir/liberty_suppressions.tcl
 foreach lib [concat [cell_libs $corner $place_vts] [macro_libs $macros]] {
     read_liberty $lib
 }
-read_spef $source.spef
+read_spef $out/6_final.spef
 
 # write_timing_model counts an input's driving cell into every arc, so the views are written without it
 set channel [open $sdc_file]
