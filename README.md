@@ -17,7 +17,7 @@ and results leave on a 64-bit valid-only stream at the east edge.
 The block is not signed off. The RTL, the model and the benches are
 complete at full size (16 tiles), and both levels are placed at 943 ps. The
 tile is routed, with two sign-off misses left; the top has been routed
-globally only. The figures below come from commit `46998ad` and the runs
+globally only. The figures below come from commit `47c6836` and the runs
 named beside them (records in `runs/`); every timing figure is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty,
 with ideal clocks, and rests on the SRAMs' typical-only view, so it is an
@@ -36,8 +36,8 @@ estimate.
 | die outline | about 3:1 | 736.1 x 280.8 um, 2.62:1 | top placement |
 | channels between tiles | at most 10 um | 4.32 um | top placement |
 | SLVT share | at most 25% per level | tile 1.1%, top 0.03% (placed) | placement reports |
-| static IR drop | tile 1.0%, top 2.0% | not measured | |
-| tile after routing | sign-off at every corner and mode | setup -32.9 ps (9 endpoints), 3 scan-enable pins 0.2 ps over the slew limit; hold, clocks, LVS, routing, equivalence, gate-level simulation and power pass | tile back end |
+| static IR drop | tile 1.0%, top 2.0% | tile passes sign-off's check; top not measured | tile back end |
+| tile after routing | sign-off at every corner and mode | setup -32.9 ps (9 endpoints), 3 scan-enable pins 0.2 ps over the slew limit; hold, clocks, LVS, DRC, routing, equivalence, gate-level simulation, power and IR drop pass | tile back end |
 | scan shift | every chain flushes | tile: 4 chains of 600 or 601 flops pass | `scripts/scan_shift.sh` |
 | top after placement | routed and signed off | not routed in detail yet | |
 
@@ -48,7 +48,10 @@ latency and four-state reset checks, and both levels through placement with
 WNS better than -47 ps.
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
-tile's setup miss and scan-enable slew after routing; the top's own cell
+tile's setup miss and scan-enable slew after routing, for which an ECO stage
+(`flow/scripts/eco.tcl`, record `runs/tile_eco.rst`) repairs the estimate
+but has not yet finished detailed routing, so the make flow still ends at
+the routed layout; the top's own cell
 count over the sign-off size bar; the die outline at 2.62:1; the top's
 global-route overflow, clock tree, routing, GDS and sign-off run; flat
 timing across the levels, IR drop and the top's hand-off views; the bench
@@ -71,6 +74,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the landing checks that `.ci/run` calls: model tests, generated cases, benches, coverage and mutants of both levels, the tile through placement, early sign-off of both levels and the floorplan check |
 | `make test` | model tests, the case check and every bench run |
 | `make tile-place`, `make top-place` | a level through placement, one checkpoint per stage under `build/LEVEL/` |
+| `make tile`, `make signoff-tile` | the tile through scan, clock tree, routing, GDS and views, and its whole sign-off run |
 | `make latency`, `make four-state` | the latency check over every voxel of the workload, and the four-state reset check |
 
 The test command of the project is `make ci` (through `.ci/run`).
