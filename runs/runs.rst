@@ -74,7 +74,7 @@ give the causes and fixes.
      - detailed route, sign-off
      - -32.9
      - -76.9
-     - +25.8
+     - +5.6
      - 0
      - 0
      - 71% utilization, 25,516 cells

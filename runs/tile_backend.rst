@@ -13,7 +13,7 @@ placement                       -5.9      -18        \-         62%    23,416
 scan (ideal clock)              -49.6     -3,336     \-         67%    23,454
 clock tree and repair           -13.2     -67        +6.7       71%    25,181
 global route and repair         -33.6     -385       +4.9       71%    25,516
-detailed route (extracted)      -32.9     -76.9      +25.8      71%    25,516
+detailed route (extracted)      -32.9     -76.9      +5.6       71%    25,516
 ==============================  ========  =========  =========  =====  ======
 
 Scan swaps all 2,403 flops to SDFH and stitches four chains of 600 or 601

@@ -63,9 +63,10 @@ removed the wires of the nets that the resizer changed.
 Routing time
 ------------
 
-``detailed_route`` does not route the touched nets alone. It took 5.6
-minutes for pin access and about 14 minutes for its first pass over the
-whole tile on 4 threads, which ended with about 2,200 violations to clear,
-so an ECO round costs about as much as the first detailed route (45 minutes).
+``detailed_route`` does not route the touched nets alone. On 4 threads it
+took 5.6 minutes for pin access and 9.8 minutes for its first pass over the
+whole tile, which ended with 2,140 violations to clear (5,648 in the first
+detailed route of the tile), so an ECO round costs a large part of the first
+detailed route (45 minutes).
 No ECO run finished detailed routing here, so no extracted figure after the
 ECO exists yet, and sign-off has not been run on it.
