@@ -14,7 +14,7 @@ all: tile
 FORCE:
 
 .PHONY: all FORCE tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-scan tile-cts tile-groute tile-route \
-	tile-final tile-gds tile-views tile-floorplan-check tile-final-check signoff-tile clean-tile
+	tile-final tile-gds tile-views tile-picture tile-floorplan-check tile-final-check signoff-tile clean-tile
 
 # stage inputs
 rtl_files = $(shell echo 'source flow/$(1).tcl; puts $$rtl_files' | tclsh)
@@ -148,6 +148,12 @@ tile-floorplan-check: build/dne_tile/4_place.odb build/dne_tile/4_scan.odb
 tile-final-check: build/dne_tile/6_final.odb
 	LEVEL=dne_tile CHECK_DB=build/dne_tile/6_final.odb $(OPENROAD) scripts/floorplan_check.tcl
 	scripts/scan_shift.sh build/dne_tile/6_final.v build/dne_tile/reports/scan_chains.txt
+
+# picture of the routed tile
+build/dne_tile/reports/final.png: LEVEL = dne_tile
+build/dne_tile/reports/final.png: build/dne_tile/6_final.odb
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_OUT=$@ $(OPENROAD) flow/scripts/picture.tcl)
+tile-picture: build/dne_tile/reports/final.png
 
 signoff-tile: tile
 	signoff run signoff/dne_tile.toml -j 8 --out build/signoff/dne_tile

@@ -127,3 +127,22 @@ Not run: the hand-off views of the new build, flat timing with the top, and
 the make targets of the tile, since the build was run stage by stage outside
 ``build/dne_tile``. The ECO stage (``flow/scripts/eco.tcl``) is no longer
 needed for the slew and was not run.
+
+Tile built by make, and its sign-off run
+----------------------------------------
+
+``make tile`` was run at commit ``6af7951`` (flow scripts of ``b06a42a``)
+in a fresh build folder, from synthesis to the views, on 4 threads. The
+stages took 40 s (synthesis), 173 s (placement), 31 s (scan), 232 s (clock
+tree), 840 s (global route and repair), 2,950 s (detailed route), 43 s
+(finish), 5 s (GDS) and 33 to 36 s for each timing view. Its netlist, DEF
+and the four views are byte for byte those of the build above; its SPEF
+and GDS differ only in their date stamps. That build now stands in
+``build/dne_tile`` with its stamps.
+
+``signoff run signoff/dne_tile.toml -j 6 --record`` on it printed
+``SIGNOFF PASS dne_tile: 26 passed`` (excerpt in ``runs/tile_signoff.txt``)
+in 942 s. The figures it recorded in ``runs/signoff.csv`` are unchanged
+from the run above: setup +17.9 ps, hold +6.5 ps, 21,635 synthesized cells,
+cell area 3,381.9 um2, wire length 89,133 um, 9.49 mW. The routed layout is
+in ``runs/tile_final.png`` (``make tile-picture``; supply nets hidden).
