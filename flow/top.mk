@@ -1,5 +1,5 @@
 .PHONY: top top-views top-synth top-floorplan top-pins top-pdn top-place top-scan top-cts top-groute top-route \
-	top-final top-gds top-picture top-congestion clean-top
+	top-final top-gds top-picture top-final-picture top-congestion clean-top
 
 # tile views, from the routed tile
 tile_views := build/dne_tile/views
@@ -57,13 +57,13 @@ $(top_build)/4_scan.odb: $(top_build)/4_scan.sha
 	$(call run,scan,$(OPENROAD) flow/scripts/top_scan.tcl)
 
 $(top_build)/5_cts.sha: $(top_build)/4_scan.odb $(top_views) FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl)
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/5_cts.odb: LEVEL = dne_top
 $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/top_cts.tcl)
 
 $(top_build)/6_1_groute.sha: $(top_build)/5_cts.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl)
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_1_groute.odb: LEVEL = dne_top
 $(top_build)/6_1_groute.odb: $(top_build)/6_1_groute.sha
 	$(call run,groute,$(OPENROAD) flow/scripts/top_groute.tcl)
@@ -96,7 +96,11 @@ $(top_build)/reports/congestion.png: $(top_build)/6_1_groute.odb
 
 $(top_build)/reports/place.png: LEVEL = dne_top
 $(top_build)/reports/place.png: $(top_build)/4_place.odb
-	$(call run,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/top_picture.tcl)
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) flow/scripts/picture.tcl)
+
+$(top_build)/reports/final.png: LEVEL = dne_top
+$(top_build)/reports/final.png: $(top_build)/6_final.odb
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) flow/scripts/picture.tcl)
 
 top: top-gds
 top-views: $(tile_view_files)
@@ -112,6 +116,7 @@ top-route: $(top_build)/6_2_route.odb
 top-final: $(top_build)/6_final.odb
 top-gds: $(top_build)/6_final.gds
 top-picture: $(top_build)/reports/place.png
+top-final-picture: $(top_build)/reports/final.png
 top-congestion: $(top_build)/reports/congestion.png
 
 clean-top:

@@ -118,3 +118,55 @@ Not run
 Detailed routing, fill, GDS, extraction and sign-off of the top, the flat
 timing across both levels, and the top's shift simulation on a routed
 netlist.
+
+Hold, global route and port registers after the tree
+----------------------------------------------------
+
+Three trials on the database of the tree with the landing register (the
+``5_cts.odb`` of the run above), each in a scratch session outside the make
+flow, with the stage's own corners, constraints and clock wire setting:
+
+*Hold.* After that stage's repair, 3,457 endpoints still missed hold: 2,558
+scan inputs (worst -136.9 ps, ``u_decoder.wmem_data[46]_reg`` to
+``u_collector.result_data[282]_reg/SI``), 405 data inputs (worst -107.0 ps,
+``u_collector.landing_data`` to ``result_data``, an ungated register into a
+gated one), 350 SRAM write-data pins (-56.6 ps), 123 tile ``act_data``
+pins, 16 SRAM address pins, 3 tile scan inputs and 2 SRAM chip enables.
+The dont-use list bars the kit's delay cells (``HB*xp67``, by its ``*xp*``
+pattern). With them allowed, ``repair_timing -hold`` added 1,619 cells and
+left no miss (worst +8.0 ps, margin 8 ps) with setup unchanged (-2.08 ps);
+a second call found nothing to do. The clock tree and global route stages
+now allow the delay cells for hold repair only.
+
+*Global route.* Without timing loaded (so the clock nets were not told
+apart and could use every layer) and with the 509 non-default rules that
+the tree builder gives the root net of the tree and of every clock gate's
+subtree, the route still had overflow after five passes and the router
+began to drop rules net by net (GRT-0273), as in the stage run, which did
+the same for two and a half hours. With every rule cleared except on the
+port net, the same database routed with no overflow in ten passes (13 min
+47 s on 8 threads): M2 40.7%, M3 19.7%, M4 40.5%, M5 15.9%, M6 29.6%, M7
+3.3% used. The global route stage now clears the rules on the nets below
+the clock gates, which are short and local, and keeps them on the ungated
+tree. The trial did not separate the two changes (rules cleared, clock
+nets on every layer); the stage keeps the clock nets on M5 to M7.
+
+*Port registers.* Clock arrivals at all 13,688 clock pins: most registers
+between 950 and 1,075 ps (mean 1,004.2 ps); 141 pins earlier than 950 ps,
+nearly all clock gates, and 84 later than 1,050 ps. The east-edge output
+registers ``m_axis_tlast_reg`` and ``m_axis_tuser_reg`` arrived at 1,139.6
+ps, 135 ps after the mean, where sign-off bounds the registers on port
+paths (``signoff help timing``, clocks). The clock tree stage now moves each
+register on a port path that is more than 20 ps from the mean to the clock
+net of the same gating, within 60 um, whose driver's arrival plus 15 ps is
+nearest the mean, and undoes a move that does not bring it nearer
+(``reports/cts_ports.txt``). Two weaknesses: the step found only the
+registers of one-bit ports (9 of them); those of the 64-bit stream ports
+were not found, for a reason not yet known. And the two late east-edge
+registers have no net of the ungated tree within 60 um, so they stay late.
+
+Two runs of the clock tree stage with the new steps stopped early. The
+first because its script was edited while it ran (openroad reads a script
+as it runs it: ``STA-0341 incomplete command at end of file``); the second
+on a fault of the new step, which closed the stage's report channel
+(``can not find channel``). The third is the one recorded below.

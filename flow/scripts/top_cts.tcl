@@ -144,6 +144,112 @@ while {$tile_arrival < $tile_target - 5 && $stage < 40} {
 puts $report [format "tile pins: %d delay buffers, mean arrival %.1f ps" $stage $tile_arrival]
 flush $report
 
+# port registers at the mean arrival
+# Sign-off holds the registers on port paths near the mean clock arrival. The tree builder leaves a few of
+# them on long leaves (the east-edge output registers arrived 138 ps late), so each register on a port
+# path that is more than port_skew_bound from the mean moves to the clock net of the same gating, within
+# port_reach, whose driver's arrival plus a short leaf is nearest the mean; a move that doesn't bring it
+# nearer is undone. Gated registers keep their gate: a net counts only if the first clock gate above it
+# is the register's own.
+set port_skew_bound 20
+set port_reach 60
+set port_leaf_delay 15
+source flow/scripts/clock_nets.tcl
+proc register_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+    }
+    return {}
+}
+sta::worst_slack_cmd max
+set port_registers {}
+# the data ports of the function; the test ports are held by case analysis there
+# (port objects, not names, since a bus bit's brackets read as a pattern)
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} { lappend data_outputs $port }
+}
+set port_pins {}
+foreach port $data_outputs {
+    foreach path [find_timing_paths -to $port -group_path_count 100 -endpoint_path_count 100] {
+        lappend port_pins [get_property $path startpoint]
+    }
+}
+foreach port $data_inputs {
+    foreach path [find_timing_paths -from $port -group_path_count 10000 -endpoint_path_count 1] {
+        lappend port_pins [get_property $path endpoint]
+    }
+}
+foreach pin $port_pins {
+    if {[get_property $pin is_port]} { continue }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+    set clock_pin [register_clock_pin $inst]
+    if {$clock_pin ne {} && $clock_pin ni $port_registers} { lappend port_registers $clock_pin }
+}
+# clock nets with their gate, the arrival at their driver and the driver's place
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq {} || [[[$driver getInst] getMaster] getType] ne "CORE"} { continue }
+    lassign [$driver getAvgXY] found x y
+    lappend clock_nets [list $net [gate_above $net] [clock_arrival [pin_name $driver]] $x $y]
+}
+set port_report [open $out/reports/cts_ports.txt w]
+puts $port_report [format "register mean arrival %.1f ps, %d port registers, bound %d ps" $register_arrival \
+    [llength $port_registers] $port_skew_bound]
+foreach clock_pin $port_registers {
+    set name [pin_name $clock_pin]
+    set arrival [clock_arrival $name]
+    if {abs($arrival - $register_arrival) <= $port_skew_bound} {
+        puts $port_report [format "%-36s arrival %6.1f ps" $name $arrival]
+        continue
+    }
+    # the net of the same gate, within reach, whose driver's arrival plus a short leaf is nearest the mean
+    set old_net [$clock_pin getNet]
+    set gate [gate_above $old_net]
+    lassign [$clock_pin getAvgXY] found x y
+    set best {}
+    foreach entry $clock_nets {
+        lassign $entry net net_gate net_arrival net_x net_y
+        if {$net_gate ne $gate || $net eq $old_net} { continue }
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($micron)}]
+        if {$distance > $port_reach} { continue }
+        set miss [expr {abs($net_arrival + $port_leaf_delay - $register_arrival)}]
+        if {$best eq {} || $miss < [lindex $best 1]} { set best [list $net $miss $distance] }
+    }
+    if {$best eq {}} {
+        puts $port_report [format "%-36s arrival %6.1f ps, no net of gate %s within %d um" $name $arrival $gate $port_reach]
+        continue
+    }
+    lassign $best net miss distance
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved [clock_arrival $name]
+    if {abs($moved - $register_arrival) >= abs($arrival - $register_arrival)} {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        puts $port_report [format "%-36s arrival %6.1f ps, %6.1f ps on %s, kept where it was" $name $arrival $moved [$net getName]]
+    } else {
+        puts $port_report [format "%-36s arrival %6.1f ps, moved to %s (driver %.1f um away), now %6.1f ps" $name $arrival \
+            [$net getName] $distance $moved]
+    }
+    flush $port_report
+}
+close $port_report
+
 # arrivals reached
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -173,6 +279,10 @@ report_worst_slack -min >> $out/reports/cts_timing.txt
 # timing repair
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+# The dont-use list bars the kit's delay cells (HB*xp67, by its *xp* pattern), but the scan-shift paths
+# between chain neighbours under different clock gates need more delay than buffers give: with buffers
+# alone, hold repair stopped at -136.9 ps; with the delay cells free it left none (runs/top_backend.rst).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

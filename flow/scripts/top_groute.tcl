@@ -29,6 +29,26 @@ foreach {layer adjustment} $route_adjustments {
 }
 pin_access
 
+# The tree builder gives each tree's root net a non-default rule (double spacing), the roots below the
+# clock gates too. With those 509 rules the global route after the tree kept its overflow through 30
+# passes while the router dropped them one by one; in a trial with every rule but the port net's cleared
+# (and the clock nets on every layer), the same database routed without overflow in 10 passes
+# (runs/top_backend.rst). The rules stay on the ungated tree, whose nets are long; below a gate the nets
+# are short and local.
+source flow/scripts/clock_nets.tcl
+set kept 0
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} { continue }
+    if {[gate_above $net] eq "root"} {
+        incr kept
+    } else {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "clock nets with a non-default rule: $kept kept on the ungated tree, $cleared cleared below clock gates"
+
 # A route that keeps overflow is written aside for its congestion map, and the stage stops there.
 file delete -force $out/reports/congestion.rpt
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
@@ -46,6 +66,8 @@ report_worst_slack -min >> $out/reports/groute_timing.txt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+# delay cells free for hold repair, as in the clock tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
