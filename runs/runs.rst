@@ -119,3 +119,23 @@ give the causes and fixes.
      - \-
      - 2,935 hold buffers
      - top_backend
+   * - clock tree with delay cells for hold and port registers moved (commit 5b18a5e)
+     - top
+     - clock tree
+     - -16.9
+     - -708
+     - -102.3
+     - \-
+     - \-
+     - 224 hold cells
+     - top_backend
+   * - make-built tile, sign-off run (commit 6af7951)
+     - tile
+     - sign-off
+     - +17.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,381.9 um2 cells, SIGNOFF PASS
+     - tile_slew

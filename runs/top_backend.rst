@@ -170,3 +170,34 @@ first because its script was edited while it ran (openroad reads a script
 as it runs it: ``STA-0341 incomplete command at end of file``); the second
 on a fault of the new step, which closed the stage's report channel
 (``can not find channel``). The third is the one recorded below.
+
+Clock tree with the new steps (commit 5b18a5e)
+----------------------------------------------
+
+The top was placed and scanned again with the make-built tile's views
+(their clock insertion is 168.2 ps, against 173.5 ps before), and its tree
+built by ``make`` with the scripts of ``5b18a5e``.
+
+==========================================  =======================
+Figure                                      Value
+==========================================  =======================
+register mean arrival                       1,014.4 ps
+tile pins after 4 delay buffers (target)    859.3 ps (846.1 ps)
+tile pins, spread                           803.4 to 919.2 ps
+SRAM clock pins                             1,008.1 to 1,034.6 ps
+port registers moved                        3 of 9 (now 1,012.6 to 1,019.1 ps)
+east-edge output registers, not moved       1,144.1 ps
+setup after the tree, before repair         -152.8 ps, TNS -58,487 ps
+setup after repair                          -16.9 ps, TNS -708 ps
+hold after the tree, before repair          -174.3 ps
+hold after repair                           -102.3 ps
+hold cells added                            224 (area +0.9%)
+==========================================  =======================
+
+Hold repair stopped again with ``Unable to repair all hold checks within
+margin`` after 224 cells, though the same call on the previous tree's
+database (after its 2,935 buffers) ran to the end. The cause is not yet
+known; that setup was missed here (-9.9 ps when hold repair began, against
+-2.1 ps before) is one candidate. The worst setup paths are SRAM reads of
+``u_sram_in`` into the window builder's stores, whose SRAM clock arrives
+20 ps after the mean.

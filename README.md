@@ -15,25 +15,25 @@ and results leave on a 64-bit valid-only stream at the east edge.
 ## Status
 
 The block is not signed off. The RTL is frozen at commit `675c621`. The
-tile is routed and, built with the flow of commit `b06a42a`, passes every
-check of its sign-off run (the verdict still read FAIL on a pending row that
-the run itself made stale, and which is now removed); the top is through placement, scan and the clock
-tree, and its global route had not converged when this session ended, so its
-detailed route, GDS and sign-off run are the next work. Figures come from the
-runs named beside them (records in `runs/`): the tile's from a rebuild from
-placement with the scripts of `b06a42a` (`runs/tile_slew.rst`), the top's
-from commit `f3eff40`, the bench's from `675c621`. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; the
-top's figures rest on the tile's timing views and the SRAMs' typical-only
-view, so they are estimates.
+tile is signed off at its level: built by `make tile` at commit `6af7951`
+(flow scripts of `b06a42a`), its sign-off run printed `SIGNOFF PASS
+dne_tile: 26 passed` (`runs/tile_signoff.txt`). The top is through
+placement, scan and the clock tree; its global route, detailed route, GDS
+and sign-off run are the next work. Figures come from the runs named beside
+them (records in `runs/`): the tile's from that make build, the top's from
+the runs of commit `f3eff40` and of commit `5b18a5e` as marked, the bench's
+from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty; the top's figures rest on the tile's
+timing views and the SRAMs' typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | tile slew fixes |
-| tile sign-off | SIGNOFF PASS | 26 checks pass; the run failed only on the pending row for its own record, now removed, so SIGNOFF PASS has not yet been printed | `signoff run --record` on the tile of `b06a42a` |
+| tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (942 s) | `signoff run --record` on the make-built tile of `6af7951` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -2.1 ps, TNS -2.8 ps, hold -136.9 ps on scan-shift paths (landing register of `675c621` in place) | top back end |
-| top global route | no overflow | none on the placed top; after the tree and 2,935 hold buffers, overflow was still being cleared at pass 27 of 30 | top back end |
+| top clock | 943 ps | after the clock tree and repair WNS -16.9 ps, TNS -708 ps, hold -102.3 ps (hold repair stopped after 224 cells) | top back end, `5b18a5e` |
+| top port registers | within sign-off's bound of the mean clock arrival | 3 of 9 one-bit port registers moved to 1,012.6 to 1,019.1 ps (mean 1,014.4 ps); the east-edge `m_axis_tlast` and `m_axis_tuser` registers stay at 1,144.1 ps; the 64-bit ports' registers were not examined | top back end, `5b18a5e` |
+| top global route | no overflow | none on the placed top; on the previous tree, none in a trial with the clock gates' non-default rules cleared; the stage run with that change is under way at the end of this session | top back end |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -50,23 +50,26 @@ view, so they are estimates.
 Closed: the specification and interface, the design review table, the
 bit-exact model and its cases, the full RTL of both levels (frozen), the
 testbenches, the latency and four-state reset checks, both levels through
-placement, the tile through routing and a whole sign-off run, the top's
-scan chains and clock tree structure, and the project's own sign-off checks
-with `make signoff` (`flow/signoff.mk`).
+placement, the tile through routing, GDS, views and a sign-off run that
+prints SIGNOFF PASS, the top's scan chains and clock tree structure, and the
+project's own sign-off checks with `make signoff` (`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
-top's global route (it had not converged after 27 of 30 congestion passes
-on the database with the tree and hold buffers), its detailed route, GDS,
-hand-off views and sign-off run, and therefore flat timing, the top's IR
-drop, its congestion map and a whole `make signoff`; the top's hold after
-the tree (-136.9 ps on scan-shift paths between clock gates); the top's own
-cell count over the sign-off size bar; the die outline at 2.62:1; the top's
-clock tree is the tree builder's own from the west-edge port, not a trunk
-with a tap per tile column; `build/dne_tile` must be rebuilt by `make tile`
-with the scripts of `b06a42a`, which changes the tile's views under the top;
-one top mutant survives (the stream buffer's fourth word, which the design
-never fills, `runs/mutant_survivors.rst`); the bench runs take about 45 to
-57 s against an aim of 40 s.
+top's global route after its tree (the stage now clears the clock gates'
+non-default rules, which a trial showed to be the cause of the overflow;
+its first run with that change had not ended with this record), its
+detailed route, GDS, hand-off views and sign-off run, and therefore flat
+timing, the top's IR drop, its congestion map, its layout picture and a
+whole `make signoff`; the top's setup (-16.9 ps) and hold (-102.3 ps) after
+the tree, where hold repair stops early for a reason not yet found; the
+east-edge output registers `m_axis_tlast` and `m_axis_tuser`, 130 ps after
+the mean clock arrival, and the port-register step, which does not yet find
+the registers of the 64-bit ports; the top's own cell count over the
+sign-off size bar; the die outline at 2.62:1; the top's clock tree is the
+tree builder's own from the west-edge port, not a trunk with a tap per tile
+column; one top mutant survives (the stream buffer's fourth word, which the
+design never fills, `runs/mutant_survivors.rst`); the bench runs take about
+45 to 57 s against an aim of 40 s.
 
 ## Using the repository
 
