@@ -201,3 +201,17 @@ known; that setup was missed here (-9.9 ps when hold repair began, against
 -2.1 ps before) is one candidate. The worst setup paths are SRAM reads of
 ``u_sram_in`` into the window builder's stores, whose SRAM clock arrives
 20 ps after the mean.
+
+Global route with the clock gates' rules cleared (commit 5b18a5e)
+-----------------------------------------------------------------
+
+The stage kept the rules on 73 nets of the ungated tree and cleared them on
+438 nets below the clock gates. Pin access took 8 min 38 s on 8 threads.
+The route then needed extra passes to clear overflow and was at pass 10 of
+30, about 21 minutes in, when this record was written; it was still
+running when the session stopped, so there is no result. The passes were
+slower than in the trial (about 2 minutes each, against 14 minutes for all
+ten there). The stage keeps the clock nets on M5 to M7 and loads timing, and
+the trial did neither, so the remaining overflow may come from the clock
+layers. That is the next thing to read, from the stage's congestion report
+or map.

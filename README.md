@@ -33,7 +33,7 @@ timing views and the SRAMs' typical-only view, so they are estimates.
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
 | top clock | 943 ps | after the clock tree and repair WNS -16.9 ps, TNS -708 ps, hold -102.3 ps (hold repair stopped after 224 cells) | top back end, `5b18a5e` |
 | top port registers | within sign-off's bound of the mean clock arrival | 3 of 9 one-bit port registers moved to 1,012.6 to 1,019.1 ps (mean 1,014.4 ps); the east-edge `m_axis_tlast` and `m_axis_tuser` registers stay at 1,144.1 ps; the 64-bit ports' registers were not examined | top back end, `5b18a5e` |
-| top global route | no overflow | none on the placed top; on the previous tree, none in a trial with the clock gates' non-default rules cleared; the stage run with that change is under way at the end of this session | top back end |
+| top global route | no overflow | none on the placed top; on the previous tree, none in a trial with the clock gates' non-default rules cleared; the stage run with that change (`5b18a5e`) was still clearing overflow at pass 10 of 30 when the session stopped | top back end |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -57,7 +57,7 @@ project's own sign-off checks with `make signoff` (`flow/signoff.mk`).
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
 top's global route after its tree (the stage now clears the clock gates'
 non-default rules, which a trial showed to be the cause of the overflow;
-its first run with that change had not ended with this record), its
+its first run with that change was still clearing overflow at pass 10 of 30 when the session stopped), its
 detailed route, GDS, hand-off views and sign-off run, and therefore flat
 timing, the top's IR drop, its congestion map, its layout picture and a
 whole `make signoff`; the top's setup (-16.9 ps) and hold (-102.3 ps) after
