@@ -145,15 +145,17 @@ puts $report [format "tile pins: %d delay buffers, mean arrival %.1f ps" $stage 
 flush $report
 
 # port registers at the mean arrival
-# Sign-off holds the registers on port paths near the mean clock arrival. The tree builder leaves a few of
-# them on long leaves (the east-edge output registers arrived 138 ps late), so each register on a port
+# Sign-off holds the registers on port paths near the mean clock arrival. The tree builder leaves some of
+# them on long leaves (the east-edge output registers arrived up to 138 ps late), so each register on a port
 # path that is more than port_skew_bound from the mean moves to the clock net of the same gating, within
-# port_reach, whose driver's arrival plus a short leaf is nearest the mean; a move that doesn't bring it
-# nearer is undone. Gated registers keep their gate: a net counts only if the first clock gate above it
-# is the register's own.
+# port_reach, whose driver's arrival plus a leaf estimate (port_leaf_delay and port_leaf_slope per um) is
+# nearest the mean. All moves are made together and timed once; a move that doesn't bring its register
+# nearer is undone, and the rest timed again. Gated registers keep their gate: a net counts only if the
+# first clock gate above it is the register's own.
 set port_skew_bound 20
-set port_reach 60
+set port_reach 200
 set port_leaf_delay 15
+set port_leaf_slope 0.1
 source flow/scripts/clock_nets.tcl
 proc register_clock_pin {inst} {
     foreach iterm [$inst getITerms] {
@@ -184,10 +186,12 @@ foreach port $data_inputs {
         lappend port_pins [get_property $path endpoint]
     }
 }
+# (the database keeps a bus bit's brackets escaped in instance names, so the timer's instance is mapped
+# to the database's, not looked up by its printed name, which missed every register of the 64-bit buses)
 foreach pin $port_pins {
     if {[get_property $pin is_port]} { continue }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || $inst eq {} || [[$inst getMaster] getType] ne "CORE"} { continue }
     set clock_pin [register_clock_pin $inst]
     if {$clock_pin ne {} && $clock_pin ni $port_registers} { lappend port_registers $clock_pin }
 }
@@ -204,16 +208,17 @@ foreach net [$block getNets] {
     lappend clock_nets [list $net [gate_above $net] [clock_arrival [pin_name $driver]] $x $y]
 }
 set port_report [open $out/reports/cts_ports.txt w]
-puts $port_report [format "register mean arrival %.1f ps, %d port registers, bound %d ps" $register_arrival \
-    [llength $port_registers] $port_skew_bound]
+puts $port_report [format "register mean arrival %.1f ps, %d port registers, bound %d ps, reach %d um" \
+    $register_arrival [llength $port_registers] $port_skew_bound $port_reach]
+set port_moves {}
 foreach clock_pin $port_registers {
     set name [pin_name $clock_pin]
     set arrival [clock_arrival $name]
     if {abs($arrival - $register_arrival) <= $port_skew_bound} {
-        puts $port_report [format "%-36s arrival %6.1f ps" $name $arrival]
+        puts $port_report [format "%-40s arrival %6.1f ps" $name $arrival]
         continue
     }
-    # the net of the same gate, within reach, whose driver's arrival plus a short leaf is nearest the mean
+    # the net of the same gate, within reach, whose driver's arrival plus the leaf estimate is nearest the mean
     set old_net [$clock_pin getNet]
     set gate [gate_above $old_net]
     lassign [$clock_pin getAvgXY] found x y
@@ -223,31 +228,48 @@ foreach clock_pin $port_registers {
         if {$net_gate ne $gate || $net eq $old_net} { continue }
         set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($micron)}]
         if {$distance > $port_reach} { continue }
-        set miss [expr {abs($net_arrival + $port_leaf_delay - $register_arrival)}]
+        set leaf [expr {$port_leaf_delay + $port_leaf_slope * $distance}]
+        set miss [expr {abs($net_arrival + $leaf - $register_arrival)}]
         if {$best eq {} || $miss < [lindex $best 1]} { set best [list $net $miss $distance] }
     }
     if {$best eq {}} {
-        puts $port_report [format "%-36s arrival %6.1f ps, no net of gate %s within %d um" $name $arrival $gate $port_reach]
+        puts $port_report [format "%-40s arrival %6.1f ps, no net of gate %s within %d um" $name $arrival $gate $port_reach]
         continue
     }
     lassign $best net miss distance
     $clock_pin disconnect
     $clock_pin connect $net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    lappend port_moves [list $clock_pin $name $arrival $old_net $net $distance]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set port_undone 0
+foreach move $port_moves {
+    lassign $move clock_pin name arrival old_net net distance
     set moved [clock_arrival $name]
     if {abs($moved - $register_arrival) >= abs($arrival - $register_arrival)} {
         $clock_pin disconnect
         $clock_pin connect $old_net
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        puts $port_report [format "%-36s arrival %6.1f ps, %6.1f ps on %s, kept where it was" $name $arrival $moved [$net getName]]
+        incr port_undone
+        puts $port_report [format "%-40s arrival %6.1f ps, %6.1f ps on %s, kept where it was" $name $arrival \
+            $moved [$net getName]]
     } else {
-        puts $port_report [format "%-36s arrival %6.1f ps, moved to %s (driver %.1f um away), now %6.1f ps" $name $arrival \
-            [$net getName] $distance $moved]
+        puts $port_report [format "%-40s arrival %6.1f ps, moved to %s (driver %.1f um away), %6.1f ps" $name \
+            $arrival [$net getName] $distance $moved]
     }
-    flush $port_report
 }
+if {$port_undone > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+# the port registers' arrivals once every move is settled
+set port_worst 0
+foreach clock_pin $port_registers {
+    set off [expr {[clock_arrival [pin_name $clock_pin]] - $register_arrival}]
+    if {abs($off) > abs($port_worst)} { set port_worst $off }
+}
+puts $port_report [format "%d moved, %d undone; farthest port register %+.1f ps from the mean" \
+    [expr {[llength $port_moves] - $port_undone}] $port_undone $port_worst]
 close $port_report
 
 # arrivals reached
@@ -284,6 +306,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 # alone, hold repair stopped at -136.9 ps; with the delay cells free it left none (runs/top_backend.rst).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+# what it leaves on scan inputs gets delay cells of its own (shift_hold.tcl)
+set shift_delay_cell HB4xp67_ASAP7_75t_R
+source flow/scripts/shift_hold.tcl
+repair_shift_hold $hold_margin $shift_delay_cell 6 {estimate_parasitics -placement} $out/reports/cts_shift_hold.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose

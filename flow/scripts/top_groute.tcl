@@ -21,7 +21,23 @@ set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
 set_max_transition $clock_slew_limit -clock_path [all_clocks]
 
+# port registers nearer the mean arrival, judged on the placement estimate as in the clock tree stage
+source flow/scripts/clock_nets.tcl
+source flow/scripts/port_registers.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+move_port_registers $block $micron [mean_clock_arrival clk slow] $out/reports/groute_ports.txt
+detailed_placement
+
 # global route
+# Clock nets on M4 to M7 here, not the M5 to M7 of the settings: with M5 to M7 the route after the tree
+# still had overflow at pass 10 of 30, with M6 and M7 alone 491 overflowing edges after 15 passes (M6),
+# with M2 to M7 overflow after 10 passes; M4 to M7 routed without overflow in 9 passes
+# (runs/top_backend.rst).
+set clock_routing_layers M4-M7
 set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 foreach {layer adjustment} $route_adjustments {
@@ -35,7 +51,6 @@ pin_access
 # (and the clock nets on every layer), the same database routed without overflow in 10 passes
 # (runs/top_backend.rst). The rules stay on the ungated tree, whose nets are long; below a gate the nets
 # are short and local.
-source flow/scripts/clock_nets.tcl
 set kept 0
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
