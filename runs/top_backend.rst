@@ -215,3 +215,84 @@ ten there). The stage keeps the clock nets on M5 to M7 and loads timing, and
 the trial did neither, so the remaining overflow may come from the clock
 layers. That is the next thing to read, from the stage's congestion report
 or map.
+
+Clock tree with scan-input delay cells and the bus ports' registers (commit 72947c4)
+-----------------------------------------------------------------------------------
+
+Three things were read from the runs above before this one.
+
+- Hold repair keeps a buffer only while the worst setup slack stays above
+  the setup margin (OpenROAD's RepairHold, read in its source): with setup
+  at -9.9 ps when it began, every buffer that worsened the worst slack was
+  taken back, and after one pass it had no progress left. A trial with
+  ``-allow_setup_violations`` on the second pass fixed hold (+1.9 ps) but put
+  four HB4 delay cells on SRAM write-data paths into ``u_sram_in`` and took
+  setup to -260.7 ps (TNS -12,324 ps); it is not kept. The stage now runs
+  repair as before and then ``repair_shift_hold`` (``flow/scripts/shift_hold.tcl``),
+  which puts one HB4 in front of each scan input (a flop's SI or a tile's
+  ``scan_in``) still under the hold margin, a round at a time. Those paths
+  go straight from the chain neighbour into the next flop and have most of
+  a period of setup slack. This build of ``insert_buffer`` crashed in
+  ``makeNewName`` when it was given no ``-buffer_name``, so the step names
+  each cell.
+- The port-register step looked registers up by the timer's printed
+  instance name, and the database keeps a bus bit's brackets escaped, so
+  it missed every register of the 64-bit ports. It now maps the timer's
+  instance with ``sta::sta_to_db_inst``, and 202 port registers are found.
+- In a test on the tree of ``5b18a5e``, hanging late port registers
+  directly on a nearby clock-gate or clock-buffer input delayed the branch
+  below that tap: another port register went to +69 ps. The global route
+  stage's second step (``flow/scripts/port_registers.tcl``) therefore puts a
+  BUFx4 of its own at the tap. In the same test that took ``m_axis_tlast``
+  and ``m_axis_tuser`` from +136.7 to +82.4 ps; the leaf estimate of
+  25 ps + 0.1 ps/um was short by about 60 ps.
+
+The tree stage (``make top-cts``, 2,022 s):
+
+==========================================  =======================
+Figure                                      Value
+==========================================  =======================
+register mean arrival                       1,014.4 ps
+port registers found                        202
+port registers moved (batch of 8)           8; farthest still +116.1 ps
+                                            (``m_axis_tuser_reg``)
+setup after the tree, before repair         -152.8 ps, TNS -58,721 ps
+hold after the tree, before repair          -174.3 ps (10,488 endpoints)
+hold cells by repair_timing                 224, then RSZ-0064
+scan-input delay cells                      1,157 in 3 rounds, none left
+setup after repair                          -18.5 ps, TNS -807 ps
+hold after repair                           -67.7 ps (decoder registers
+                                            into ``u_sram_in`` write data)
+==========================================  =======================
+
+Clock layers for the global route (trials on the tree of 5b18a5e)
+-----------------------------------------------------------------
+
+Each trial ran the global route stage's own set-up (timing loaded, the
+gated trees' rules cleared) on the tree of ``5b18a5e`` with the clock nets
+on other layers; 7 or 8 threads each, two side by side.
+
+==========  =======================================  ==================  ==============
+Clock nets  Overflow                                 Time                Setup, hold at
+                                                                         global route
+==========  =======================================  ==================  ==============
+M5 to M7    still overflowing at pass 10 of 30       stopped             \-
+            (stage run of ``5b18a5e``)
+M2 to M7    still overflowing at pass 11 of 12       stopped             \-
+M4 to M7    none, after 9 passes                     23 min 40 s         -307.2 ps,
+                                                                         -197.5 ps
+M6 to M7    491 edges (479 on M6) after 15 passes    44 min 48 s         -282.9 ps,
+                                                                         -145.7 ps
+==========  =======================================  ==================  ==============
+
+The stage now routes the clock nets on M4 to M7. Setup on the global
+route's parasitics is far worse than on the placement estimate (-16.9 ps
+for the same tree). The worst path in the M4-to-M7 trial runs from
+``u_collector.result_data`` registers into ``u_sram_l3_2`` write data; their
+clock arrives at 1,286.8 ps against 1,033.7 ps at the SRAM. On the
+placement estimate the same register's clock arrives at 1,099.2 ps, 187.6 ps
+earlier: the ungated trunk alone (port to ``clkbuf_leaf_6_clk``) is 459.5 ps
+on the route against 357.9 ps on the estimate, and the gated branch from
+the collector's clock gate 318.8 ps against 252.9 ps. So the estimate the
+tree was built to (``set_wire_rc -clock -layer M6``) is short for these
+long nets, and unevenly so, which the tree's balance does not survive.

@@ -20,8 +20,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set_wire_rc -clock -layer $clock_wire_layer
+# The tree is built to the wire of the layers that the global route gives the clock nets (clock_nets.tcl)
+source flow/scripts/clock_nets.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
+set_wire_rc -clock -layers $tree_clock_layers
 estimate_parasitics -placement
 
 # tiles and SRAMs behind root buffers of their own
