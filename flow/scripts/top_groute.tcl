@@ -26,18 +26,15 @@ source flow/scripts/clock_nets.tcl
 source flow/scripts/port_registers.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layers $tree_clock_layers
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 move_port_registers $block $micron [mean_clock_arrival clk slow] $out/reports/groute_ports.txt
 detailed_placement
 
 # global route
-# Clock nets on M4 to M7 here, not the M5 to M7 of the settings: with M5 to M7 the route after the tree
-# still had overflow at pass 10 of 30, with M6 and M7 alone 491 overflowing edges after 15 passes (M6),
-# with M2 to M7 overflow after 10 passes; M4 to M7 routed without overflow in 9 passes
-# (runs/top_backend.rst).
-set clock_routing_layers M4-M7
+# clock nets on the layers that the tree was built to (clock_nets.tcl), not the settings' M5 to M7
+set clock_routing_layers [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
 set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 foreach {layer adjustment} $route_adjustments {
