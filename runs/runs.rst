@@ -129,6 +129,36 @@ give the causes and fixes.
      - \-
      - 224 hold cells
      - top_backend
+   * - clock tree with scan-input delay cells, bus ports' registers (commit 72947c4)
+     - top
+     - clock tree
+     - -18.5
+     - -807
+     - -67.7
+     - \-
+     - \-
+     - 224 hold cells, 1,157 scan-input delay cells
+     - top_backend
+   * - global route of that tree, before repair (stopped in repair)
+     - top
+     - global route
+     - -378.1
+     - -317,616
+     - -167.1
+     - 0
+     - \-
+     - clock nets on M4 to M7
+     - top_backend
+   * - clock tree built to M4 to M7 wire (commit 40edb54)
+     - top
+     - clock tree
+     - -7.8
+     - -37.4
+     - -68.6
+     - \-
+     - \-
+     - 1,338 scan-input delay cells
+     - top_backend
    * - make-built tile, sign-off run (commit 6af7951)
      - tile
      - sign-off

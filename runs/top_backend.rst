@@ -296,3 +296,39 @@ on the route against 357.9 ps on the estimate, and the gated branch from
 the collector's clock gate 318.8 ps against 252.9 ps. So the estimate the
 tree was built to (``set_wire_rc -clock -layer M6``) is short for these
 long nets, and unevenly so, which the tree's balance does not survive.
+
+Global route of the tree of 72947c4
+-----------------------------------
+
+``make top-groute`` with the stage of ``72947c4`` (clock nets on M4 to M7,
+the tree still built to M6's wire). Its port step hung ``m_axis_tlast`` on a
+buffer at the weight broadcast's clock gate input (+27.5 ps from the mean,
+from +52.6) and ``m_axis_tuser`` on one at an SRAM root buffer (+91.4 ps,
+from +114.3); three other moves came out worse and were undone. The route
+had no overflow (27 min 10 s). On its parasitics, before repair, setup was
+-378.1 ps (TNS -317,616 ps) and hold -167.1 ps. The run was stopped in its
+first repair (``repair_design`` still at its first iteration after six
+minutes) once the tree of ``40edb54`` was built, since that tree is the one
+meant to hold on the route's parasitics.
+
+Clock tree built to the routed layers' wire (commit 40edb54)
+------------------------------------------------------------
+
+``make top-cts`` (1,729 s) with ``set_wire_rc -clock -layers {M4 M5 M6 M7}``
+in place of M6 alone, which makes each micron of clock wire 16.0 ohm
+against 11.9.
+
+==========================================  =======================
+Figure                                      Value
+==========================================  =======================
+register mean arrival                       1,059.2 ps (1,014.4 ps before)
+tile pins after 4 delay buffers (target)    909.9 ps (890.9 ps)
+port registers found, moved                 202, 9; farthest +117.7 ps
+                                            (``m_axis_tuser_reg``)
+setup after the tree, before repair         -172.5 ps, TNS -101,949 ps
+hold after the tree, before repair          -174.1 ps
+scan-input delay cells                      1,338 in 3 rounds, none left
+setup after repair                          -7.8 ps, TNS -37.4 ps
+hold after repair                           -68.6 ps (decoder registers
+                                            into ``u_sram_in`` write data)
+==========================================  =======================
