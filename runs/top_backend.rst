@@ -332,3 +332,43 @@ setup after repair                          -7.8 ps, TNS -37.4 ps
 hold after repair                           -68.6 ps (decoder registers
                                             into ``u_sram_in`` write data)
 ==========================================  =======================
+
+Global route of the tree of 40edb54 (commit b034c99)
+----------------------------------------------------
+
+``make top-groute`` with the stage of ``b034c99``. The port step moved two
+registers and undid 51 moves: it undoes a buffer's whole group when any
+one register of it comes out worse, and so also undid ``m_axis_tuser``
+(1,177.6 to 1,114.1 ps) because ``m_axis_tlast`` on the same buffer came out
+0.5 ps later. The route had no overflow after 12 extra passes (37 min
+27 s).
+
+=========================================  ==========================
+Figure, on the global route's parasitics   Value
+=========================================  ==========================
+setup before repair                        -282.2 ps, TNS -226,663 ps
+hold before repair                         -127.6 ps
+=========================================  ==========================
+
+That is 96 ps better than the tree built to M6's wire (-378.1 ps), and still
+far from the -50 ps floor at which the route stage starts. The stage's
+repair was still running when this record was written.
+
+Where the clock arrivals part from the estimate
+-----------------------------------------------
+
+On the M4-to-M7 trial's route (tree of ``5b18a5e``), the clock arrival at
+each of 13,471 registers was read on the route's parasitics and on the
+placement estimate with the four layers' wire (``set_wire_rc -clock
+-layers {M4 M5 M6 M7}``, the estimate the tree is now built to). The route
+is later by 65.5 ps on average, with a standard deviation of 20.3 ps and a
+range of 33.1 to 150.9 ps. The difference grows with the distance from
+the clock port on the west edge: 52.9 ps on average for the window
+builder's 6,299 registers beside it, 80 to 81 ps for the decoder's and the
+collector's, and 93 to 121 ps for the east-edge port registers. So a
+better per-micron estimate does not fix the skew: the long ungated trunk
+towards the east loses more on the route than any uniform wire setting
+predicts. The next step is a trunk of the tree's own (the plan's spine
+trunk with a tap at each tile column, on M6 and M7), or a branch-delay
+step after the global route that evens out the gated branches' mean
+arrivals on the route's parasitics.

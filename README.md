@@ -18,22 +18,25 @@ The block is not signed off. The RTL is frozen at commit `675c621`. The
 tile is signed off at its level: built by `make tile` at commit `6af7951`
 (flow scripts of `b06a42a`), its sign-off run printed `SIGNOFF PASS
 dne_tile: 26 passed` (`runs/tile_signoff.txt`). The top is through
-placement, scan and the clock tree; its global route, detailed route, GDS
-and sign-off run are the next work. Figures come from the runs named beside
+placement, scan, the clock tree and global route without overflow, but its
+setup on the global route's parasitics (-282.2 ps before repair) is far
+from the point where detailed routing starts; its detailed route, GDS and
+sign-off run are the next work. Figures come from the runs named beside
 them (records in `runs/`): the tile's from that make build, the top's from
-the runs of commit `f3eff40` and of commit `5b18a5e` as marked, the bench's
-from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates and 30 ps setup uncertainty; the top's figures rest on the tile's
-timing views and the SRAMs' typical-only view, so they are estimates.
+the runs of commits `f3eff40`, `40edb54` and `b034c99` as marked, the
+bench's from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 30 ps setup uncertainty; the top's figures rest on the
+tile's timing views and the SRAMs' typical-only view, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (942 s) | `signoff run --record` on the make-built tile of `6af7951` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -16.9 ps, TNS -708 ps, hold -102.3 ps (hold repair stopped after 224 cells) | top back end, `5b18a5e` |
-| top port registers | within sign-off's bound of the mean clock arrival | 3 of 9 one-bit port registers moved to 1,012.6 to 1,019.1 ps (mean 1,014.4 ps); the east-edge `m_axis_tlast` and `m_axis_tuser` registers stay at 1,144.1 ps; the 64-bit ports' registers were not examined | top back end, `5b18a5e` |
-| top global route | no overflow | none on the placed top; on the previous tree, none in a trial with the clock gates' non-default rules cleared; the stage run with that change (`5b18a5e`) was still clearing overflow at pass 10 of 30 when the session stopped | top back end |
+| top clock | 943 ps | after the clock tree and repair WNS -7.8 ps, TNS -37.4 ps, hold -68.6 ps (decoder registers into an SRAM's write data); on the global route's parasitics, before repair, WNS -282.2 ps, hold -127.6 ps | top back end, `40edb54` and `b034c99` |
+| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers found; at the global route stage, 53 more than 20 ps from the mean (1,062.3 ps), all but two within 28 ps; `m_axis_tlast` +50.8 ps and `m_axis_tuser` +115.3 ps | top back end, `b034c99` |
+| top global route | no overflow | none, after 12 extra passes (37 min 27 s), clock nets on M4 to M7 | top back end, `b034c99` |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -51,25 +54,27 @@ Closed: the specification and interface, the design review table, the
 bit-exact model and its cases, the full RTL of both levels (frozen), the
 testbenches, the latency and four-state reset checks, both levels through
 placement, the tile through routing, GDS, views and a sign-off run that
-prints SIGNOFF PASS, the top's scan chains and clock tree structure, and the
-project's own sign-off checks with `make signoff` (`flow/signoff.mk`).
+prints SIGNOFF PASS, the top's scan chains, clock tree and global route
+without overflow, and the project's own sign-off checks with `make signoff`
+(`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
-top's global route after its tree (the stage now clears the clock gates'
-non-default rules, which a trial showed to be the cause of the overflow;
-its first run with that change was still clearing overflow at pass 10 of 30 when the session stopped), its
-detailed route, GDS, hand-off views and sign-off run, and therefore flat
-timing, the top's IR drop, its congestion map, its layout picture and a
-whole `make signoff`; the top's setup (-16.9 ps) and hold (-102.3 ps) after
-the tree, where hold repair stops early for a reason not yet found; the
-east-edge output registers `m_axis_tlast` and `m_axis_tuser`, 130 ps after
-the mean clock arrival, and the port-register step, which does not yet find
-the registers of the 64-bit ports; the top's own cell count over the
-sign-off size bar; the die outline at 2.62:1; the top's clock tree is the
-tree builder's own from the west-edge port, not a trunk with a tap per tile
-column; one top mutant survives (the stream buffer's fourth word, which the
-design never fills, `runs/mutant_survivors.rst`); the bench runs take about
-45 to 57 s against an aim of 40 s.
+top's timing on the global route's parasitics (-282.2 ps): the clock
+arrivals on the route come out 33 to 151 ps later than on the estimate the
+tree is built to, the more the farther east, so the tree's balance does not
+survive the route (`runs/top_backend.rst`); the next step is a trunk of the
+tree's own with a tap at each tile column, or a branch-delay step on the
+route's parasitics. Behind that: the top's detailed route, GDS, hand-off
+views and sign-off run, and therefore flat timing, the top's IR drop, its
+congestion map, its layout picture and a whole `make signoff`; hold after
+the tree (-68.6 ps, into an SRAM's write data; the scan inputs' misses are
+mended by delay cells); the east-edge register `m_axis_tuser`, about 115 ps
+after the mean clock arrival, and the port step, which undoes a whole
+buffer group when one of its registers comes out worse; the top's own cell
+count over the sign-off size bar; the die outline at 2.62:1; one top mutant
+survives (the stream buffer's fourth word, which the design never fills,
+`runs/mutant_survivors.rst`); the bench runs take about 45 to 63 s against
+an aim of 40 s.
 
 ## Using the repository
 
