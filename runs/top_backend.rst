@@ -372,3 +372,11 @@ predicts. The next step is a trunk of the tree's own (the plan's spine
 trunk with a tap at each tile column, on M6 and M7), or a branch-delay
 step after the global route that evens out the gated branches' mean
 arrivals on the route's parasitics.
+
+The port step now judges each register alone (commit after b6e0d6a). Run
+on the tree of ``40edb54`` with the global route stage's set-up (a test,
+not a stage run), it moved 3 registers and undid 50; ``m_axis_tuser`` went
+from +115.3 to +51.8 ps on a buffer at the weight broadcast's clock gate
+input, and the farthest port register is now +51.1 ps from the mean
+(1,062.3 ps). ``m_axis_tlast`` stays at +50.8 ps, since no tap brought it
+nearer.

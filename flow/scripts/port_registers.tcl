@@ -9,7 +9,9 @@
 # the branches below the tap by up to 50 ps (another port register went to +69 ps), so each chosen tap
 # gets a clock buffer of its own, placed at the tap, which drives the registers that chose it: the tap's
 # net then sees one input pin and a short stub. A register moves only to a tap of its own gating (the
-# first clock gate above it), and a buffer whose registers don't all come nearer the mean is taken out.
+# first clock gate above it); a register that comes out no nearer the mean goes back, and a buffer left
+# with none is taken out. (Undoing a buffer's whole group when one register came out worse kept
+# m_axis_tuser at +115.3 ps in the run of b034c99, where its move would have given +51.8 ps.)
 #
 # Needs: block, micron, out, gate_above (clock_nets.tcl), the constraints and placement parasitics.
 
@@ -145,30 +147,30 @@ proc move_port_registers {block micron register_arrival report_file} {
     sta::worst_slack_cmd max
     set undone 0
     set moved_count 0
+    # each register judged alone: one that comes out no nearer the mean goes back to its old net, and a
+    # buffer left with no register is taken out
     foreach entry $buffers {
         lassign $entry buffer leaf tap_pin members
-        set better 1
-        set lines {}
+        set kept 0
         foreach member $members {
             lassign $member clock_pin name arrival old_net net distance
             set moved [port_clock_arrival $name]
-            if {abs($moved - $register_arrival) >= abs($arrival - $register_arrival)} { set better 0 }
-            lappend lines [format "%-40s arrival %6.1f ps, by a buffer at tap %s (%.1f um away): %6.1f ps" \
+            set line [format "%-40s arrival %6.1f ps, by a buffer at tap %s (%.1f um away): %6.1f ps" \
                 $name $arrival $tap_pin $distance $moved]
-        }
-        if {$better} {
-            incr moved_count [llength $members]
-            foreach line $lines { puts $report "$line, moved" }
-        } else {
-            foreach member $members {
-                lassign $member clock_pin name arrival old_net
+            if {abs($moved - $register_arrival) >= abs($arrival - $register_arrival)} {
                 $clock_pin disconnect
                 $clock_pin connect $old_net
+                incr undone
+                puts $report "$line, kept where it was"
+            } else {
+                incr kept
+                incr moved_count
+                puts $report "$line, moved"
             }
+        }
+        if {$kept == 0} {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $leaf
-            incr undone [llength $members]
-            foreach line $lines { puts $report "$line, kept where it was" }
         }
     }
     if {$undone > 0} {
