@@ -373,7 +373,7 @@ trunk with a tap at each tile column, on M6 and M7), or a branch-delay
 step after the global route that evens out the gated branches' mean
 arrivals on the route's parasitics.
 
-The port step now judges each register alone (commit after b6e0d6a). Run
+The port step now judges each register alone (commit 3517dd5). Run
 on the tree of ``40edb54`` with the global route stage's set-up (a test,
 not a stage run), it moved 3 registers and undid 50; ``m_axis_tuser`` went
 from +115.3 to +51.8 ps on a buffer at the weight broadcast's clock gate
