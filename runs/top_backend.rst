@@ -380,3 +380,19 @@ from +115.3 to +51.8 ps on a buffer at the weight broadcast's clock gate
 input, and the farthest port register is now +51.1 ps from the mean
 (1,062.3 ps). ``m_axis_tlast`` stays at +50.8 ps, since no tap brought it
 nearer.
+
+The same route, net by net: for each of the 2,900 clock nets, the longest
+wire delay from its driver to a sink was read on both parasitics. The mean
+difference is only 1.3 ps; 77 nets lose more than 10 ps on the route. The
+largest are long nets of the ungated trunk and of the spine's drive clock
+(``clknet_3_5_0_g_spine[0].u_spine.drive_clk`` 111.6 against 50.7 ps,
+``net46553`` 61.9 against 29.0 ps, ``clknet_3_2_1_clk`` 46.3 against 16.5 ps,
+``net46547`` 51.5 against 25.8 ps; the ``net4655x`` nets are the long-wire
+buffers' nets from ``repair_design``) and some leaves of the window
+builder's gated branches (up to 43.8 against 13.9 ps). Over the tiles and
+SRAMs, which take M1 to M5 (tiles) and M1 to M4 (SRAMs), a clock net on M4
+to M7 has only M6 and M7 left, so a likely cause is that the router takes
+these long nets round the macros where the estimate draws them straight;
+this was not read from the routes themselves. It fits the next step named
+above: a trunk placed and buffered by the project, on M6 and M7, with the
+gated branches hung from its taps.
