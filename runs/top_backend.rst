@@ -389,10 +389,22 @@ largest are long nets of the ungated trunk and of the spine's drive clock
 ``net46553`` 61.9 against 29.0 ps, ``clknet_3_2_1_clk`` 46.3 against 16.5 ps,
 ``net46547`` 51.5 against 25.8 ps; the ``net4655x`` nets are the long-wire
 buffers' nets from ``repair_design``) and some leaves of the window
-builder's gated branches (up to 43.8 against 13.9 ps). Over the tiles and
-SRAMs, which take M1 to M5 (tiles) and M1 to M4 (SRAMs), a clock net on M4
-to M7 has only M6 and M7 left, so a likely cause is that the router takes
-these long nets round the macros where the estimate draws them straight;
-this was not read from the routes themselves. It fits the next step named
-above: a trunk placed and buffered by the project, on M6 and M7, with the
+builder's gated branches (up to 43.8 against 13.9 ps). The route guides of four of these nets were read (lengths summed over
+the guides' boxes, so rounded to the routing grid's cells):
+
+===================  ===========  =============================================
+Net                  Pins' span   Guides by layer (um)
+===================  ===========  =============================================
+``net46553``         142.8 um     M4 41.0, M5 63.3, M6 96.9, M7 28.5
+``clknet_3_2_1_clk`` 113.4 um     M4 85.5, M5 92.9
+``net46547``         138.4 um     M4 155.6, M5 37.1
+``net46564``         137.3 um     M2 42.2, M3 14.2, M4 97.5, M5 15.4
+===================  ===========  =============================================
+
+So these trunk nets run 1.3 to 1.7 times their pins' span, mostly on M4
+and M5 (about 20 ohm/um, against 12 on M6 and M7), and ``net46564`` even
+on M2 and M3, outside the clock layers, which suggests that the router
+did not count it as a clock net. The tiles (M1 to M5) and SRAMs (M1 to M4)
+leave only M6 and M7 over them. This fits the next step named above: a
+trunk placed and buffered by the project, held to M6 and M7, with the
 gated branches hung from its taps.
