@@ -352,7 +352,22 @@ hold before repair                         -127.6 ps
 
 That is 96 ps better than the tree built to M6's wire (-378.1 ps), and still
 far from the -50 ps floor at which the route stage starts. The stage's
-repair was still running when this record was written.
+repair, read from its log while it ran:
+
+=========================================  ==========================
+Step                                       Result
+=========================================  ==========================
+``repair_design`` (about 65 min)           1,553 slew misses mended:
+                                           1,649 buffers, 161 resized
+``repair_timing -setup``                   WNS -224.8 to -84.1 ps,
+                                           TNS -187,657 to -78,641 ps,
+                                           5,011 to 3,723 endpoints
+``repair_timing -hold``, at its start      -127.6 ps, 3,970 endpoints
+=========================================  ==========================
+
+The worst setup endpoints after repair are tile weight inputs
+(``g_tile[0].u_tile/wgt_data``). Hold repair, legalisation and the
+incremental route had not finished when this record was written.
 
 Where the clock arrivals part from the estimate
 -----------------------------------------------

@@ -34,7 +34,7 @@ estimates.
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (942 s) | `signoff run --record` on the make-built tile of `6af7951` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -7.8 ps, TNS -37.4 ps, hold -68.6 ps (decoder registers into an SRAM's write data); on the global route's parasitics, before repair, WNS -282.2 ps, hold -127.6 ps | top back end, `40edb54` and `b034c99` |
+| top clock | 943 ps | after the clock tree and repair WNS -7.8 ps, TNS -37.4 ps, hold -68.6 ps (decoder registers into an SRAM's write data); on the global route's parasitics WNS -282.2 ps before repair, -84.1 ps (TNS -78,641 ps) after setup repair, hold -127.6 ps before hold repair | top back end, `40edb54` and `b034c99` |
 | top port registers | within sign-off's bound of the mean clock arrival | 202 port registers found; at the global route stage, 53 more than 20 ps from the mean (1,062.3 ps), all but two within 28 ps; `m_axis_tlast` +50.8 ps and `m_axis_tuser` +115.3 ps | top back end, `b034c99` |
 | top global route | no overflow | none, after 12 extra passes (37 min 27 s), clock nets on M4 to M7 | top back end, `b034c99` |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
@@ -59,7 +59,8 @@ without overflow, and the project's own sign-off checks with `make signoff`
 (`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
-top's timing on the global route's parasitics (-282.2 ps): the clock
+top's timing on the global route's parasitics (-282.2 ps, -84.1 ps after
+setup repair; the stage's hold repair had not finished at the stop): the clock
 arrivals on the route come out 33 to 151 ps later than on the estimate the
 tree is built to, the more the farther east, so the tree's balance does not
 survive the route (`runs/top_backend.rst`); the next step is a trunk of the
