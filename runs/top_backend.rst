@@ -357,7 +357,7 @@ repair, read from its log while it ran:
 =========================================  ==========================
 Step                                       Result
 =========================================  ==========================
-``repair_design`` (about 65 min)           1,553 slew misses mended:
+``repair_design`` (over 55 min)            1,553 slew misses mended:
                                            1,649 buffers, 161 resized
 ``repair_timing -setup``                   WNS -224.8 to -84.1 ps,
                                            TNS -187,657 to -78,641 ps,
