@@ -45,14 +45,14 @@ buffers go ahead of the tiles' root until their mean arrival is within 5 ps
 of the registers' mean less the tiles' insertion delay (173.5 ps, midway
 between the tile view's shortest and longest clock path).
 
-=======================================  ===========  ===========
+=======================================  ============  ===========
 Point (first tree of the current flow)   Arrival (ps)  Target (ps)
-=======================================  ===========  ===========
-registers, mean                          990          \-
-tile pins, mean, after 3 delay buffers   822          816
-tile pins, spread                        770 to 886   \-
-SRAM clock pins (development run)        953 to 1027  998
-=======================================  ===========  ===========
+=======================================  ============  ===========
+registers, mean                          990           \-
+tile pins, mean, after 3 delay buffers   822           816
+tile pins, spread                        770 to 886    \-
+SRAM clock pins (development run)        953 to 1027   998
+=======================================  ============  ===========
 
 The tree is the tree builder's own, fed from the west-edge port. It is not a
 hand-built trunk with a tap at each tile column, and the tile pins spread
@@ -217,7 +217,7 @@ layers. That is the next thing to read, from the stage's congestion report
 or map.
 
 Clock tree with scan-input delay cells and the bus ports' registers (commit 72947c4)
------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------
 
 Three things were read from the runs above before this one.
 
@@ -407,14 +407,14 @@ buffers' nets from ``repair_design``) and some leaves of the window
 builder's gated branches (up to 43.8 against 13.9 ps). The route guides of four of these nets were read (lengths summed over
 the guides' boxes, so rounded to the routing grid's cells):
 
-===================  ===========  =============================================
-Net                  Pins' span   Guides by layer (um)
-===================  ===========  =============================================
-``net46553``         142.8 um     M4 41.0, M5 63.3, M6 96.9, M7 28.5
-``clknet_3_2_1_clk`` 113.4 um     M4 85.5, M5 92.9
-``net46547``         138.4 um     M4 155.6, M5 37.1
-``net46564``         137.3 um     M2 42.2, M3 14.2, M4 97.5, M5 15.4
-===================  ===========  =============================================
+====================  ===========  =============================================
+Net                   Pins' span   Guides by layer (um)
+====================  ===========  =============================================
+``net46553``          142.8 um     M4 41.0, M5 63.3, M6 96.9, M7 28.5
+``clknet_3_2_1_clk``  113.4 um     M4 85.5, M5 92.9
+``net46547``          138.4 um     M4 155.6, M5 37.1
+``net46564``          137.3 um     M2 42.2, M3 14.2, M4 97.5, M5 15.4
+====================  ===========  =============================================
 
 So these trunk nets run 1.3 to 1.7 times their pins' span, mostly on M4
 and M5 (about 20 ohm/um, against 12 on M6 and M7), and ``net46564`` even
