@@ -63,7 +63,7 @@ $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/top_cts.tcl)
 
 $(top_build)/6_1_groute.sha: $(top_build)/5_cts.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_trunk.tcl flow/scripts/port_registers.tcl)
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl flow/scripts/clock_nets.tcl flow/scripts/port_registers.tcl)
 $(top_build)/6_1_groute.odb: LEVEL = dne_top
 $(top_build)/6_1_groute.odb: $(top_build)/6_1_groute.sha
 	$(call run,groute,$(OPENROAD) flow/scripts/top_groute.tcl)

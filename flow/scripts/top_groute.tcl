@@ -81,31 +81,37 @@ report_worst_slack -min >> $out/reports/groute_timing.txt
 # repair on the routed estimate, then legalise and reroute what moved
 global_route -start_incremental
 
-# The clock tree stage balanced the branches on the placement estimate. The route's wire differs from that
-# branch by branch (on the tree builder's own tree, registers came 33 to 151 ps later than estimated, the
-# more the further east: runs/top_backend.rst), so the balance (clock_trunk.tcl) is made again here, each
-# round on the route's parasitics, ahead of repair. The tiles count their own insertion delay, as there.
-source flow/scripts/clock_trunk.tcl
-set channel [open [block_view [lindex $blocks 0] lib slow]]
-set text [read $channel]
-close $channel
-foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-        $text -> insertion($kind)]} {
-        error "no $kind clock tree path in the tile's slow view"
+# The clock tree stage balanced the branches on the placement estimate (clock_trunk.tcl). With the
+# timing-aware layer assignment the route keeps that balance: in a trial route of the tree, register
+# clock arrivals at the slow corner had a standard deviation of 9.3 ps and a 1st to 99th percentile
+# spread of 677 to 722 ps (runs/top_backend.rst), so the branch balance is not repeated here. Without the
+# layer assignment, the balance repeated on the route chased three late registers and placed 1,710
+# delay buffers. The spread is reported here, so that a route that loses the balance is seen.
+proc report_register_arrivals {file_name} {
+    set times {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            if {![dict exists $corners slow]} { error "no slow-corner clock arrival at [get_full_name $pin]" }
+            lappend times [sta::time_sta_ui [dict get $corners slow]]
+        }
     }
-}
-set offsets {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $blocks} {
-        dict set offsets [$inst getName] [expr {($insertion(min) + $insertion(max)) / 2}]
-    } elseif {$master in $macros} {
-        dict set offsets [$inst getName] 0
+    set count [llength $times]
+    if {$count == 0} { error "no register clock arrivals to report" }
+    set times [lsort -real $times]
+    set sum 0.0
+    foreach time $times { set sum [expr {$sum + $time}] }
+    set mean [expr {$sum / $count}]
+    set squares 0.0
+    foreach time $times { set squares [expr {$squares + ($time - $mean) ** 2}] }
+    set channel [open $file_name w]
+    puts $channel [format "register clock arrivals at the slow corner: %d registers, mean %.1f ps, standard deviation %.1f ps" \
+        $count $mean [expr {sqrt($squares / $count)}]]
+    foreach {label fraction} {minimum 0.0 "1st percentile" 0.01 median 0.5 "99th percentile" 0.99 maximum 1.0} {
+        puts $channel [format "%-16s %7.1f ps" $label [lindex $times [expr {int(round($fraction * ($count - 1)))}]]]
     }
+    close $channel
 }
-clock_balance [$block findNet clk] $offsets $clock_delay_buffer $clock_root_buffer 24 3 \
-    {estimate_parasitics -global_routing} $out/reports/groute_balance.txt {estimate_parasitics -placement}
+report_register_arrivals $out/reports/groute_clock.txt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 # delay cells free for hold repair, as in the clock tree stage
