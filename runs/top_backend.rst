@@ -593,3 +593,15 @@ The worst paths left are inside the window builder (``landing_amount[0]``
 into ``g_next[12].stored[7]``, -25.4 ps) and into ``u_sram_in``'s inputs.
 The global route stage takes the flag from the commit after this record;
 that stage has not been run with it yet.
+
+The register clock arrivals on that trial route, read at the slow corner
+on its parasitics (``estimate_parasitics -global_routing``, the
+constraints' own arrival measure, 13,471 registers): mean 697.5 ps,
+standard deviation 9.3 ps; 1st percentile 676.7 ps, median 695.7 ps, 99th
+percentile 722.1 ps, latest 731.8 ps (``u_collector.result_data[292]``).
+The tree stage's balance holds on this route, so the global route stage no
+longer repeats it (commit after this record); it writes the same spread to
+``reports/groute_clock.txt`` instead. The worst setup path has its launch
+register at 750.9 ps and its capture register at 641.0 ps (derated late
+and early, 38.7 ps of reconvergence pessimism back): the capture register,
+``g_next[12].stored[7]``, is among the earliest 1%.
