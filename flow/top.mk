@@ -62,11 +62,20 @@ $(top_build)/5_cts.odb: LEVEL = dne_top
 $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/top_cts.tcl)
 
-$(top_build)/6_1_groute.sha: $(top_build)/5_cts.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl flow/scripts/clock_nets.tcl flow/scripts/port_registers.tcl)
+# the global route, saved before repair, and the repair in a session of its own
+$(top_build)/6_0_groute.sha: $(top_build)/5_cts.odb FORCE
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl \
+	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl flow/scripts/port_registers.tcl)
+$(top_build)/6_0_groute.odb: LEVEL = dne_top
+$(top_build)/6_0_groute.odb: $(top_build)/6_0_groute.sha
+	$(call run,groute,$(OPENROAD) flow/scripts/top_groute.tcl)
+
+$(top_build)/6_1_groute.sha: $(top_build)/6_0_groute.odb FORCE
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute_repair.tcl \
+	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_1_groute.odb: LEVEL = dne_top
 $(top_build)/6_1_groute.odb: $(top_build)/6_1_groute.sha
-	$(call run,groute,$(OPENROAD) flow/scripts/top_groute.tcl)
+	$(call run,groute_repair,$(OPENROAD) flow/scripts/top_groute_repair.tcl)
 
 $(top_build)/6_2_route.sha: $(top_build)/6_1_groute.odb FORCE
 	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/route.tcl)

@@ -1,28 +1,9 @@
 source flow/scripts/setup.tcl
 read_db $out/5_cts.odb
 
-define_corners slow fast
-source $kit_dir/liberty_suppressions.tcl
-foreach corner {slow fast} {
-    foreach lib [concat [cell_libs $corner $place_vts] [macro_libs $macros]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach name $blocks {
-        read_liberty -corner $corner [block_view $name lib $corner]
-    }
-}
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
-# test inputs free, as in the clock tree stage
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
-set_max_transition $clock_slew_limit -clock_path [all_clocks]
+source flow/scripts/top_groute_session.tcl
 
 # port registers nearer the mean arrival, judged on the placement estimate as in the clock tree stage
-source flow/scripts/clock_nets.tcl
 source flow/scripts/port_registers.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -32,14 +13,38 @@ sta::worst_slack_cmd max
 move_port_registers $block $micron [mean_clock_arrival clk slow] $out/reports/groute_ports.txt
 detailed_placement
 
-# global route
-# clock nets on the layers that the tree was built to (clock_nets.tcl), not the settings' M5 to M7
-set clock_routing_layers [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
-set_thread_count $route_threads
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# The clock tree stage balanced the branches on the placement estimate (clock_trunk.tcl). With the
+# timing-aware layer assignment the route keeps that balance: in a trial route of the tree, register
+# clock arrivals at the slow corner had a standard deviation of 9.3 ps and a 1st to 99th percentile
+# spread of 677 to 722 ps (runs/top_backend.rst), so the branch balance is not repeated here. Without the
+# layer assignment, the balance repeated on the route chased three late registers and placed 1,710
+# delay buffers. The spread is reported here, so that a route that loses the balance is seen.
+proc report_register_arrivals {file_name} {
+    set times {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            if {![dict exists $corners slow]} { error "no slow-corner clock arrival at [get_full_name $pin]" }
+            lappend times [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    set count [llength $times]
+    if {$count == 0} { error "no register clock arrivals to report" }
+    set times [lsort -real $times]
+    set sum 0.0
+    foreach time $times { set sum [expr {$sum + $time}] }
+    set mean [expr {$sum / $count}]
+    set squares 0.0
+    foreach time $times { set squares [expr {$squares + ($time - $mean) ** 2}] }
+    set channel [open $file_name w]
+    puts $channel [format "register clock arrivals at the slow corner: %d registers, mean %.1f ps, standard deviation %.1f ps" \
+        $count $mean [expr {sqrt($squares / $count)}]]
+    foreach {label fraction} {minimum 0.0 "1st percentile" 0.01 median 0.5 "99th percentile" 0.99 maximum 1.0} {
+        puts $channel [format "%-16s %7.1f ps" $label [lindex $times [expr {int(round($fraction * ($count - 1)))}]]]
+    }
+    close $channel
 }
+
+# global route
 pin_access
 
 # The tree builder gives each tree's root net a non-default rule (double spacing), the roots below the
@@ -78,56 +83,11 @@ report_worst_slack -max > $out/reports/groute_timing.txt
 report_tns >> $out/reports/groute_timing.txt
 report_worst_slack -min >> $out/reports/groute_timing.txt
 
-# repair on the routed estimate, then legalise and reroute what moved
-global_route -start_incremental
-
-# The clock tree stage balanced the branches on the placement estimate (clock_trunk.tcl). With the
-# timing-aware layer assignment the route keeps that balance: in a trial route of the tree, register
-# clock arrivals at the slow corner had a standard deviation of 9.3 ps and a 1st to 99th percentile
-# spread of 677 to 722 ps (runs/top_backend.rst), so the branch balance is not repeated here. Without the
-# layer assignment, the balance repeated on the route chased three late registers and placed 1,710
-# delay buffers. The spread is reported here, so that a route that loses the balance is seen.
-proc report_register_arrivals {file_name} {
-    set times {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            if {![dict exists $corners slow]} { error "no slow-corner clock arrival at [get_full_name $pin]" }
-            lappend times [sta::time_sta_ui [dict get $corners slow]]
-        }
-    }
-    set count [llength $times]
-    if {$count == 0} { error "no register clock arrivals to report" }
-    set times [lsort -real $times]
-    set sum 0.0
-    foreach time $times { set sum [expr {$sum + $time}] }
-    set mean [expr {$sum / $count}]
-    set squares 0.0
-    foreach time $times { set squares [expr {$squares + ($time - $mean) ** 2}] }
-    set channel [open $file_name w]
-    puts $channel [format "register clock arrivals at the slow corner: %d registers, mean %.1f ps, standard deviation %.1f ps" \
-        $count $mean [expr {sqrt($squares / $count)}]]
-    foreach {label fraction} {minimum 0.0 "1st percentile" 0.01 median 0.5 "99th percentile" 0.99 maximum 1.0} {
-        puts $channel [format "%-16s %7.1f ps" $label [lindex $times [expr {int(round($fraction * ($count - 1)))}]]]
-    }
-    close $channel
-}
+# The route is saved before any repair, and the repair runs in a session of its own
+# (top_groute_repair.tcl). In the stage run of e1494af, repair_design in the route's own session stopped
+# the stage with GRT-0183 ("heap underflow during 3D maze routing") on a net that the repair had just
+# made, after 74 minutes of route; on a saved route of the same tree, repair_design in a new session
+# (runs/top_backend.rst) inserted its buffers without that error.
 report_register_arrivals $out/reports/groute_clock.txt
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0
-# delay cells free for hold repair, as in the clock tree stage
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/groute_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out/reports/groute_paths.txt
-report_worst_slack -max >> $out/reports/groute_timing.txt
-report_tns >> $out/reports/groute_timing.txt
-report_worst_slack -min >> $out/reports/groute_timing.txt
-report_design_area >> $out/reports/groute_timing.txt
-
 global_connect
-write_db $out/6_1_groute.odb
+write_db $out/6_0_groute.odb

@@ -1,0 +1,33 @@
+source flow/scripts/setup.tcl
+read_db $out/6_0_groute.odb
+source flow/scripts/top_groute_session.tcl
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/reports/groute_repair_timing.txt
+report_tns >> $out/reports/groute_repair_timing.txt
+report_worst_slack -min >> $out/reports/groute_repair_timing.txt
+
+# repair on the routed estimate, then legalise and reroute what moved
+global_route -start_incremental
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+# delay cells free for hold repair, as in the clock tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out/reports/groute_paths.txt
+report_worst_slack -max >> $out/reports/groute_repair_timing.txt
+report_tns >> $out/reports/groute_repair_timing.txt
+report_worst_slack -min >> $out/reports/groute_repair_timing.txt
+report_design_area >> $out/reports/groute_repair_timing.txt
+
+global_connect
+write_db $out/6_1_groute.odb
