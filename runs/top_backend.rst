@@ -605,3 +605,59 @@ longer repeats it (commit after this record); it writes the same spread to
 register at 750.9 ps and its capture register at 641.0 ps (derated late
 and early, 38.7 ps of reconvergence pessimism back): the capture register,
 ``g_next[12].stored[7]``, is among the earliest 1%.
+
+Global route stage of ``e1494af`` and the repair in a session of its own
+------------------------------------------------------------------------
+
+``make top-groute`` at ``e1494af`` (the stage with ``-resistance_aware``
+and no second balance, 8 threads): no overflow after 10 extra passes,
+route 1 h 14 min 17 s; before repair WNS -48.4 ps, TNS -2,843 ps, hold
+-13.1 ps; register clock arrivals at the slow corner: mean 701.4 ps,
+standard deviation 9.3 ps, 1st to 99th percentile 680.9 to 726.1 ps
+(``reports/groute_clock.txt``). Its ``repair_design`` then stopped the
+stage with ``[ERROR GRT-0183] Net net56943: heap underflow during 3D maze
+routing``: ``net56943`` was not in ``5_cts.odb``, so the repair had just
+made it. The 3D maze search takes an edge only while its usage is under
+its capacity, and the error is raised when the search runs out of nodes
+before reaching the other subtree. The stage wrote no database, and its
+route was lost.
+
+Trials on the saved route of the ``-resistance_aware`` trial
+(``top_trunk/ra/gr.odb``), each in a new session with the stage's
+constraints and router settings, 4 threads:
+
+==========================================  =================================
+Trial                                       Result
+==========================================  =================================
+repair as in the stage (incremental route   no GRT-0183; ``repair_design``
+without ``-resistance_aware``)              1,038 buffers for 1,156 slew
+                                            misses; setup repair to +16.3 ps
+                                            (408 resized, 405 of them by
+                                            threshold voltage); hold repair
+                                            -19.0 to +8.0 ps (583 buffers);
+                                            after ``-end_incremental`` WNS
+                                            -55.7 ps, TNS -460 ps, hold
+                                            -9.2 ps
+the same, with ``-resistance_aware`` on     setup repair to +15.8 ps, hold
+``-start_incremental`` and                  to +8.0 ps (583 buffers); after
+``-end_incremental``                        ``-end_incremental`` WNS +8.6 ps,
+                                            TNS 0, hold -9.9 ps
+a second pass on that result in a new       setup repair (35 resized) and
+session: setup and hold repair between      hold repair (38 endpoints, 39
+flagged incremental calls                   buffers); after
+                                            ``-end_incremental`` WNS
+                                            +16.6 ps, TNS 0, hold +8.0 ps
+==========================================  =================================
+
+``global_route -start_incremental`` sets the router's resistance-aware
+mode from its own flags (read from the command's body in this OpenROAD),
+so without the flag the nets that the repair made or moved were laid again
+without it when the incremental route ended. The hold misses left after
+the flagged pass are SRAM data inputs (``u_sram_l2_2.u_macro/wd_in[199]``,
+-9.9 ps at the fast corner against the macro's 50 ps hold), on paths
+without a hold buffer whose last wire came out faster once rerouted.
+The global route stage is therefore split (``f0772e6``): the route is
+saved as ``6_0_groute.odb`` before any repair, and the repair
+(``top_groute_repair.tcl``) runs in a session of its own, with the flag on
+both incremental calls and a second pass of setup and hold repair on the
+ended route.

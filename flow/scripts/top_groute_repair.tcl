@@ -9,16 +9,30 @@ report_worst_slack -max > $out/reports/groute_repair_timing.txt
 report_tns >> $out/reports/groute_repair_timing.txt
 report_worst_slack -min >> $out/reports/groute_repair_timing.txt
 
-# repair on the routed estimate, then legalise and reroute what moved
-global_route -start_incremental
-
+# Repair on the routed estimate, then legalise and reroute what moved. The incremental route keeps the
+# timing-aware layer assignment (-resistance_aware): without it, on a saved route of the trunk's tree
+# (runs/top_backend.rst), the nets that the repair made or moved were laid on the lower layers when the
+# incremental route ended, and setup went from +16.3 ps (end of repair) to -55.7 ps; with it, +8.6 ps.
+# The route ends faster wires than the repair saw on some SRAM data inputs, whose hold needs 50 ps, so hold
+# read -9.9 ps after the first pass; a second pass of setup and hold repair follows on the ended route.
+global_route -start_incremental -resistance_aware
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 # delay cells free for hold repair, as in the clock tree stage
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $out/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max >> $out/reports/groute_repair_timing.txt
+report_tns >> $out/reports/groute_repair_timing.txt
+report_worst_slack -min >> $out/reports/groute_repair_timing.txt
+
+global_route -start_incremental -resistance_aware
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $out/reports/congestion_repair2.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
