@@ -1,0 +1,44 @@
+# The top's detailed route. It differs from the tile's (route.tcl, which every tile stage's stamp reads)
+# in two ways: the clock nets keep the layers that the tree was built to and the global route used
+# (clock_nets.tcl), not the settings' M5 to M7; and the router writes its violations after every pass, so
+# that a run stopped before its end still shows where it stood (a trial route of the trunk's tree had
+# 76,651 violations after its first pass, against 5,499 on the tile: runs/top_backend.rst).
+source flow/scripts/setup.tcl
+read_db $out/6_1_groute.odb
+read_libraries
+foreach name $blocks {
+    read_liberty [block_view $name lib]
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Detailed routing starts only from a global route without overflow, which global_route itself refuses,
+# and with setup nearly met.
+if {![grt::have_routes]} {
+    error "the database holds no global route"
+}
+estimate_parasitics -global_routing
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$slack < -$route_slack_floor} {
+    error [format "setup slack at global route is %.1f ps, below the floor of -%s ps" $slack $route_slack_floor]
+}
+
+# detailed route
+source flow/scripts/clock_nets.tcl
+set_thread_count $route_threads
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log -verbose 1
+check_antennas -report_file $out/reports/antennas.txt
+
+# a routed checkpoint ahead of fill, which can fail on a missing filler
+write_db $out/6_2_route.odb
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $out/6_2_route.odb
