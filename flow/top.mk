@@ -98,9 +98,12 @@ $(top_build)/6_final.gds: $(top_build)/6_final.gds.sha
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --lef $(tile_views)/dne_tile.lef \
 	    --gds build/dne_tile/6_final.gds --empty 'fakeram7_*')
 
-# congestion map of the global route
-$(top_build)/reports/congestion.png: LEVEL = dne_top
-$(top_build)/reports/congestion.png: $(top_build)/6_1_groute.odb
+# congestion map of the global route, with the stage's router settings
+$(top_build)/6_1_congestion.sha: $(top_build)/6_1_groute.odb FORCE
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_congestion.tcl \
+	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl)
+$(top_build)/6_1_congestion.png: LEVEL = dne_top
+$(top_build)/6_1_congestion.png: $(top_build)/6_1_congestion.sha
 	$(call run,congestion,env QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/scripts/top_congestion.tcl)
 
 $(top_build)/reports/place.png: LEVEL = dne_top
@@ -126,7 +129,7 @@ top-final: $(top_build)/6_final.odb
 top-gds: $(top_build)/6_final.gds
 top-picture: $(top_build)/reports/place.png
 top-final-picture: $(top_build)/reports/final.png
-top-congestion: $(top_build)/reports/congestion.png
+top-congestion: $(top_build)/6_1_congestion.png
 
 clean-top:
 	rm -rf $(top_build)
