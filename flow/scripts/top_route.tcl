@@ -29,8 +29,8 @@ source flow/scripts/clock_nets.tcl
 set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log -verbose 1
+# the router takes its layers from set_routing_layers (its own layer options are refused as deprecated)
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log -verbose 1
 check_antennas -report_file $out/reports/antennas.txt
 
 # a routed checkpoint ahead of fill, which can fail on a missing filler
