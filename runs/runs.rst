@@ -199,3 +199,33 @@ give the causes and fixes.
      - \-
      - balance: 1,710 delay buffers; setup repair to -62.1 ps, hold repair unfinished at the stop
      - top_backend
+   * - trial global route with -resistance_aware, before repair
+     - top
+     - global route
+     - -25.4
+     - -1,490
+     - -14.9
+     - 0
+     - \-
+     - register clock standard deviation 9.3 ps
+     - top_backend
+   * - global route stage (commit e1494af), before repair
+     - top
+     - global route
+     - -48.4
+     - -2,843
+     - -13.1
+     - 0
+     - \-
+     - repair stopped on GRT-0183; no database
+     - top_backend
+   * - global route and repair stages (commit 068ed4f)
+     - top
+     - global route
+     - +15.4
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 1,045 slew buffers, 559 hold buffers, 59% utilization
+     - top_backend

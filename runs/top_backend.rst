@@ -661,3 +661,65 @@ saved as ``6_0_groute.odb`` before any repair, and the repair
 (``top_groute_repair.tcl``) runs in a session of its own, with the flag on
 both incremental calls and a second pass of setup and hold repair on the
 ended route.
+
+Global route and repair stages (commit ``068ed4f``)
+---------------------------------------------------
+
+``make top-groute`` at ``068ed4f`` (8 threads), the route stage as split
+in ``f0772e6`` and the repair stage with the flagged incremental route and
+its second pass. The route stage (3,979 s) gave the same route as the
+stage of ``e1494af``: no overflow, WNS -48.4 ps, TNS -2,843 ps, hold
+-13.1 ps before repair, register clock arrivals 701.4 ps mean and 9.3 ps
+standard deviation. The repair stage (1,049 s), read from its log and
+``reports/groute_repair_timing.txt``:
+
+==========================================  =================================
+Step                                        Result
+==========================================  =================================
+``repair_design``                           1,151 slew misses; 1,045 buffers
+                                            in 1,041 nets, 133 resized
+setup repair                                -47.7 ps (694 endpoints) to
+                                            +15.1 ps; 159 resized (152 by
+                                            threshold voltage), 2 buffers
+hold repair                                 -31.7 ps (512 endpoints, scan
+                                            inputs first) to +8.0 ps; 523
+                                            buffers
+first ``-end_incremental``                  WNS +15.4 ps, TNS 0, hold -1.9 ps
+                                            (``u_sram_l2_1.u_macro/wd_in[67]``)
+second pass                                 no setup miss; hold 35 endpoints,
+                                            36 buffers, to +8.0 ps
+end of stage                                WNS +15.4 ps, TNS 0, hold +8.0 ps;
+                                            design area 120,042 um2, 59%
+                                            utilization
+==========================================  =================================
+
+These are global-route estimates with the tiles' timing views, not
+extracted figures. The detailed route follows (``make top-route``, its own
+script ``top_route.tcl`` since ``8977429``).
+
+Trial detailed route of the ``-resistance_aware`` trial route
+--------------------------------------------------------------
+
+``route.tcl`` on ``top_trunk/ra/gr.odb`` (the trial route before any
+repair), 8 threads, run beside the global route stage: pin access about
+15 minutes; the router's passes, read from its log:
+
+==========  =============  ===========
+Pass        Violations     Time
+==========  =============  ===========
+0           76,651         1 h 18 min
+1           40,053         1 h 20 min
+2           39,867 at 80%  stopped
+==========  =============  ===========
+
+Peak memory was 37.6 GB. After pass 0: M2 15,732 end-of-line keep-out
+and 6,725 shorts, M4 7,031 keep-out and 3,871 shorts, via V3 1,233 and V4
+1,057 cut spacing; after pass 1 M4 held 6,283 keep-out and 2,695 shorts.
+The tile, by comparison, had 5,499 after pass 0 and none after pass 7.
+The trial was stopped by hand in its third pass, which was not reducing
+the count, to free the memory for the stage's own detailed route. The
+router writes its report only at its end, so where the violations lie was
+not read; the top's route script now writes one after every pass. A
+candidate, not yet checked against a report: every SRAM pin (523 signal
+pins on M4 along one 84 um edge) faces a 20 um channel that it shares with
+its partner's pins.
