@@ -18,29 +18,30 @@ The block is not signed off. The RTL is frozen at commit `675c621`. The
 tile is signed off at its level: built by `make tile` at commit `6af7951`
 (flow scripts of `b06a42a`), its sign-off run printed `SIGNOFF PASS
 dne_tile: 26 passed` (`runs/tile_signoff.txt`). The top is through
-placement, scan, its clock tree and global route without overflow. Its
-clock is now a trunk of the project's own (an H-tree to a tap at each tile
-column, `flow/scripts/clock_trunk.tcl`) with a branch balance by delay
-buffers: after the tree and repair, setup is -1.3 ps and hold -1.5 ps on
-the placement estimate (`ef96eba`). On the global route's parasitics,
-setup is still -273 ps before repair, now from long signal nets routed on
-M2 and M3 rather than from the clock; its detailed route, GDS and sign-off
-run are the next work. Figures come from the runs named beside them
-(records in `runs/`): the tile's from that make build, the top's from the
-runs of commits `f3eff40`, `ef96eba` and `bdc63d1` as marked, the bench's
-from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates and 30 ps setup uncertainty; the top's figures rest on the tile's
-timing views and the SRAMs' typical-only view, so they are estimates.
+placement, scan, its clock tree (a trunk of the project's own, an H-tree
+to a tap at each tile column, `flow/scripts/clock_trunk.tcl`, with a branch
+balance by delay buffers) and its global route and repair: on the global
+route's estimate, setup +15.4 ps, TNS 0 and hold +8.0 ps (`make
+top-groute` at `068ed4f`). Its detailed route is the next work: a trial
+route of the same tree stood at about 40,000 violations after its second
+pass (`runs/top_backend.rst`); the stage's own route was started at
+`8977429`'s script. GDS and the top's sign-off run follow it. Figures come
+from the runs named beside them (records in `runs/`): the tile's from that
+make build, the top's from the runs of commits `f3eff40`, `ef96eba` and
+`068ed4f` as marked, the bench's from `675c621`. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty;
+the top's figures rest on the tile's timing views and the SRAMs'
+typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (942 s) | `signoff run --record` on the make-built tile of `6af7951` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -1.3 ps, TNS -1.7 ps, hold -1.5 ps; on a trial global route of that tree WNS -273.2 ps, TNS -75,149 ps, hold -69.1 ps before repair | `make top-cts` at `ef96eba`; trial route, `runs/top_backend.rst` |
-| top clock tree | balanced registers, tiles early by their insertion delay | registers 640 to 780 ps from the port (mean 717.8 ps, standard deviation 7.6 ps), tile pins 540.5 to 556.2 ps, SRAMs 710.1 to 724.8 ps; 809.4 ps mean and 15.2 ps deviation on the trial route | `make top-cts` at `ef96eba` |
-| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; after the tree the farthest is -13.7 ps from the mean (placement estimate), -14.9 ps at the global route stage's port step | `make top-cts` at `ef96eba`, `make top-groute` at `bdc63d1` |
-| top global route | no overflow | none, after 10 extra passes (26 min 47 s), clock nets on M4 to M7 | `make top-groute` at `bdc63d1` |
+| top clock | 943 ps | after the clock tree and repair WNS -1.3 ps, TNS -1.7 ps, hold -1.5 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -48.4 ps, -2,843 ps and -13.1 ps before repair) | `make top-cts` at `ef96eba`; `make top-groute` at `068ed4f` |
+| top clock tree | balanced registers, tiles early by their insertion delay | registers 640 to 780 ps from the port (mean 717.8 ps, standard deviation 7.6 ps), tile pins 540.5 to 556.2 ps, SRAMs 710.1 to 724.8 ps; on the global route 614.3 to 737.7 ps, mean 701.4 ps, standard deviation 9.3 ps | `make top-cts` at `ef96eba`; `make top-groute` at `068ed4f` |
+| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; after the tree the farthest is -13.7 ps from the mean (placement estimate), -14.9 ps at the global route stage's port step | `make top-cts` at `ef96eba`, `make top-groute` at `068ed4f` |
+| top global route | no overflow | none, after 10 extra passes, clock nets on M4 to M7, timing-aware layer assignment (route stage 3,979 s, repair stage 1,049 s) | `make top-groute` at `068ed4f` |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -59,25 +60,24 @@ bit-exact model and its cases, the full RTL of both levels (frozen), the
 testbenches, the latency and four-state reset checks, both levels through
 placement, the tile through routing, GDS, views and a sign-off run that
 prints SIGNOFF PASS, the top's scan chains, its clock trunk and balanced
-tree, its global route without overflow, and the project's own sign-off checks with `make signoff`
-(`flow/signoff.mk`).
+tree, its global route without overflow and with setup and hold met on
+the route's estimate, and the project's own sign-off checks with `make
+signoff` (`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
-top's timing on the global route's parasitics (-273.2 ps before repair on
-a trial route of the trunk's tree): long signal nets are routed on M2 and
-M3 (100 to 160 um of M2 on one net), where the placement's estimate takes
-the average signal layer, so the data paths, no longer the clock, miss; the
-next step is the stage run with the timing-aware layer assignment
-(`global_route -resistance_aware`), which on a trial route of the same tree
-took setup before repair from -273.2 to -25.4 ps and hold from -69.1 to
--14.9 ps; then a balance target that leaves out a few late registers. The global route stage of `bdc63d1` was still repairing
-at the stop. Behind that: the top's detailed route, GDS, hand-off views and
-sign-off run, and therefore flat timing, the top's IR drop, its congestion
-map, its layout picture and a whole `make signoff`; the top's own cell
-count over the sign-off size bar; the die outline at 2.62:1; one top mutant
-survives (the stream buffer's fourth word, which the design never fills,
-`runs/mutant_survivors.rst`); the bench runs take about 45 to 63 s against
-an aim of 40 s.
+top's detailed route. A trial route of the trunk's tree (before repair)
+had 76,651 violations after the router's first pass and about 40,000
+after its second and third, most of them end-of-line keep-out and shorts
+on M2 and M4 and cut spacing on V3 and V4 (`runs/top_backend.rst`); the
+top's own route script writes the router's report after every pass, so
+that their place can be read. Behind that: the top's GDS, sign-off run,
+flat timing, IR drop, layout picture and a whole `make signoff`; the
+congestion map of the top's global route (its stage, `make
+top-congestion`, was rewritten at `9d25a3c` and has not yet given a
+picture); the top's own cell count over the sign-off size bar; the die
+outline at 2.62:1; one top mutant survives (the stream buffer's fourth
+word, which the design never fills, `runs/mutant_survivors.rst`); the
+bench runs take about 45 to 63 s against an aim of 40 s.
 
 ## Using the repository
 
