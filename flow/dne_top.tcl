@@ -76,7 +76,12 @@ set mesh_pitch 21.6
 set place_vts {LVT RVT SLVT}
 set min_routing_layer M2
 set max_routing_layer M7
-set place_density 0.60
+# The global placer's target density. At 0.60 it packed half of the top's own cell area into the west
+# half of the island (66% cell area in x 240 to 360 um, y 80 to 160 um, against 2% in the east half), the
+# global route's usage there was 85 to 92% per gcell on average, and the detailed route of that
+# placement stood at over 100,000 violations in its first pass (runs/top_backend.rst). The island and
+# spine have room for the top's cells at well under half that density.
+set place_density 0.40
 
 # clock tree
 set clock_routing_layers M5-M7
