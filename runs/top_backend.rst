@@ -723,3 +723,34 @@ not read; the top's route script now writes one after every pass. A
 candidate, not yet checked against a report: every SRAM pin (523 signal
 pins on M4 along one 84 um edge) faces a 20 um channel that it shares with
 its partner's pins.
+
+Congestion map of the global route, and the placement density
+-------------------------------------------------------------
+
+``make top-congestion`` at ``9d25a3c`` on the ``6_1_groute.odb`` of
+``068ed4f`` (the layout routed again in the stage's session with
+``-resistance_aware``; the picture is ``runs/top_congestion_068ed4f.png``,
+reduced from the 1,600-pixel original, and the router's grid is dumped to
+``reports/congestion.csv``). Read from that grid, leaving out the gcells
+over macros: 307,224 gcells, 63,258 at 80% usage or more, 31,524 at 90%
+or more, 5,487 at 100% or more. The fullest 40 um squares are all in one
+cluster in the west half of the central island: x 280 to 320 um, y 80 to
+160 um at 91.6% mean usage; x 240 to 280 um and 320 to 360 um at 82 to
+88%. Everywhere else the island and spine read well under that (the
+picture's green and blue).
+
+The cells placed there, read from the same database (standard cells by
+their origin): in x 240 to 360 um, y 80 to 160 um, 6,292 um2 of cell area
+in 9,600 um2 (66%), 5,733 of them registers of ``u_window_builder`` and
+1,218 of ``u_collector`` beside 32,981 cells whose names do not carry
+their module; in the east half of the island (x 380 to 500 um, same
+rows), 226 um2 (2%). The global placer had a target density of 0.60,
+which let the window builder's cluster pack that tightly beside empty
+rows. The detailed route of this database (``make top-route``,
+``top_route.tcl`` of ``8977429``) stood at 102,893 violations at 80% of
+its first pass, against 53,372 at the same point of the trial route,
+which had 1,604 fewer buffers.
+
+Change (``95ecb7c``): the top's placement density to 0.40. It reruns the
+top from synthesis; the detailed route of ``068ed4f``'s database was
+left running for its first report only.
