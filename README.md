@@ -22,10 +22,14 @@ placement, scan, its clock tree (a trunk of the project's own, an H-tree
 to a tap at each tile column, `flow/scripts/clock_trunk.tcl`, with a branch
 balance by delay buffers) and its global route and repair: on the global
 route's estimate, setup +15.4 ps, TNS 0 and hold +8.0 ps (`make
-top-groute` at `068ed4f`). Its detailed route is the next work: a trial
-route of the same tree stood at about 40,000 violations after its second
-pass (`runs/top_backend.rst`); the stage's own route was started at
-`8977429`'s script. GDS and the top's sign-off run follow it. Figures come
+top-groute` at `068ed4f`). Its detailed route is the next work: the
+route of that database stood at over 100,000 violations in its first pass,
+and its congestion map shows one cluster of the top's cells packed to 66%
+cell area, where the global route ran at 82 to 92% usage
+(`runs/top_backend.rst`, `runs/top_congestion_068ed4f.png`). The top's
+placement density is now 0.40 (`95ecb7c`), and the top is being rebuilt
+from synthesis with it; its figures below are still those of the 0.60
+placement. GDS and the top's sign-off run follow the detailed route. Figures come
 from the runs named beside them (records in `runs/`): the tile's from that
 make build, the top's from the runs of commits `f3eff40`, `ef96eba` and
 `068ed4f` as marked, the bench's from `675c621`. Timing is at the slow
@@ -68,13 +72,13 @@ Open (each miss of a sign-off check is a row of `signoff/pending`): the
 top's detailed route. A trial route of the trunk's tree (before repair)
 had 76,651 violations after the router's first pass and about 40,000
 after its second and third, most of them end-of-line keep-out and shorts
-on M2 and M4 and cut spacing on V3 and V4 (`runs/top_backend.rst`); the
-top's own route script writes the router's report after every pass, so
-that their place can be read. Behind that: the top's GDS, sign-off run,
-flat timing, IR drop, layout picture and a whole `make signoff`; the
-congestion map of the top's global route (its stage, `make
-top-congestion`, was rewritten at `9d25a3c` and has not yet given a
-picture); the top's own cell count over the sign-off size bar; the die
+on M2 and M4 and cut spacing on V3 and V4; the route of the repaired
+database stood at 102,893 at 80% of its first pass (`runs/top_backend.rst`).
+The congestion map (`make top-congestion`) places the cause in one packed
+cluster of the top's cells; the rebuild at placement density 0.40 is the
+next test of that, judged at its global route. Behind that: the top's GDS,
+sign-off run, flat timing, IR drop, layout picture and a whole `make
+signoff`; the top's own cell count over the sign-off size bar; the die
 outline at 2.62:1; one top mutant survives (the stream buffer's fourth
 word, which the design never fills, `runs/mutant_survivors.rst`); the
 bench runs take about 45 to 63 s against an aim of 40 s.
