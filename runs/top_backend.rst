@@ -754,3 +754,11 @@ which had 1,604 fewer buffers.
 Change (``95ecb7c``): the top's placement density to 0.40. It reruns the
 top from synthesis; the detailed route of ``068ed4f``'s database was
 left running for its first report only.
+
+That route's first pass ended at 120,823 violations (1 h 33 min 49 s, 8
+threads, peak 36.5 GB): M2 14,985 end-of-line keep-out and 6,361 shorts,
+M4 12,247 keep-out and 5,176 shorts, M5 9,143 keep-out, M6 15,637 shorts,
+cut spacing V3 1,615, V4 2,593, V5 3,473. ``-drc_report_iter_step 1``
+wrote no report after that pass, so the violations' places were again not
+read. The run was stopped by hand after its first pass, since the rebuild
+at placement density 0.40 replaces its database.

@@ -23,7 +23,7 @@ to a tap at each tile column, `flow/scripts/clock_trunk.tcl`, with a branch
 balance by delay buffers) and its global route and repair: on the global
 route's estimate, setup +15.4 ps, TNS 0 and hold +8.0 ps (`make
 top-groute` at `068ed4f`). Its detailed route is the next work: the
-route of that database stood at over 100,000 violations in its first pass,
+route of that database ended its first pass at 120,823 violations,
 and its congestion map shows one cluster of the top's cells packed to 66%
 cell area, where the global route ran at 82 to 92% usage
 (`runs/top_backend.rst`, `runs/top_congestion_068ed4f.png`). The top's
@@ -73,7 +73,7 @@ top's detailed route. A trial route of the trunk's tree (before repair)
 had 76,651 violations after the router's first pass and about 40,000
 after its second and third, most of them end-of-line keep-out and shorts
 on M2 and M4 and cut spacing on V3 and V4; the route of the repaired
-database stood at 102,893 at 80% of its first pass (`runs/top_backend.rst`).
+database ended its first pass at 120,823 (`runs/top_backend.rst`).
 The congestion map (`make top-congestion`) places the cause in one packed
 cluster of the top's cells; the rebuild at placement density 0.40 is the
 next test of that, judged at its global route. Behind that: the top's GDS,
