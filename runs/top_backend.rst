@@ -762,3 +762,18 @@ cut spacing V3 1,615, V4 2,593, V5 3,473. ``-drc_report_iter_step 1``
 wrote no report after that pass, so the violations' places were again not
 read. The run was stopped by hand after its first pass, since the rebuild
 at placement density 0.40 replaces its database.
+
+Rebuild at placement density 0.40 (commit ``95ecb7c``)
+------------------------------------------------------
+
+``make top-route`` at ``95ecb7c`` (from synthesis; 8 threads), read stage
+by stage. Placement 917 s. At scan, the same squares as above: x 240 to
+360 um, y 80 to 160 um hold 3,842 um2 of cell area (40%, from 66%); the
+east half of the island 1,106 um2 (12%, from 2%). Clock tree stage
+1,614 s: the balance placed 1,103 delay buffers against a latest sink of
+753.3 ps (732.2 ps at 0.60); before repair WNS -124.5 ps, TNS -53,095 ps,
+hold -76.1 ps; after repair WNS -22.8 ps, TNS -353 ps, hold -11.6 ps
+(at 0.60: -1.3, -1.7 and -1.5 ps); the farthest port register -14.2 ps
+from the mean. The worst paths run from ``u_sram_in``'s read data into
+``u_window_builder.g_next[*].stored[14]``, now placed farther from that
+SRAM.
