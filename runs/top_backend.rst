@@ -777,3 +777,7 @@ hold -76.1 ps; after repair WNS -22.8 ps, TNS -353 ps, hold -11.6 ps
 from the mean. The worst paths run from ``u_sram_in``'s read data into
 ``u_window_builder.g_next[*].stored[14]``, now placed farther from that
 SRAM.
+
+Its global route stage started at 10:36 and was still in its tenth extra
+pass against overflow 80 minutes later, when this record was written; the
+stop of the session ends it, so its figures are the next work.
