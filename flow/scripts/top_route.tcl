@@ -4,7 +4,13 @@
 # that a run stopped before its end still shows where it stood (a trial route of the trunk's tree had
 # 76,651 violations after its first pass, against 5,499 on the tile: runs/top_backend.rst).
 source flow/scripts/setup.tcl
-read_db $out/6_1_groute.odb
+# ROUTE_FROM names a snapshot of an earlier run of this stage (below) to go on from; the router then
+# starts from its wires (its incremental mode) instead of from the global route alone.
+if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
+    read_db $::env(ROUTE_FROM)
+} else {
+    read_db $out/6_1_groute.odb
+}
 read_libraries
 foreach name $blocks {
     read_liberty [block_view $name lib]
@@ -33,6 +39,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # -drc_report_iter_step writes route_drc.rpt-<pass>.rpt only for passes after the first (FlexDR checks
 # iter > 0); the debug group 'report' writes one after every pass, the first too.
 set_debug_level DRT report 1
+# The debug group 'snapshot' writes the routed database after every pass (drt_iter<pass>.odb), so that a
+# route cut off by the end of a session is not lost: a pass over the top takes 45 to 95 minutes.
+file mkdir $out/route_snapshots
+detailed_route_debug -snapshot_dir $out/route_snapshots
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log -verbose 1
 check_antennas -report_file $out/reports/antennas.txt
 
