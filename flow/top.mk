@@ -57,7 +57,8 @@ $(top_build)/4_scan.odb: $(top_build)/4_scan.sha
 	$(call run,scan,$(OPENROAD) flow/scripts/top_scan.tcl)
 
 $(top_build)/5_cts.sha: $(top_build)/4_scan.odb $(top_views) FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_trunk.tcl flow/scripts/shift_hold.tcl)
+	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_trunk.tcl flow/scripts/shift_hold.tcl \
+	    flow/scripts/clock_split.tcl)
 $(top_build)/5_cts.odb: LEVEL = dne_top
 $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/top_cts.tcl)

@@ -118,6 +118,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock nets split below the slew target, with room for the route's parasitics (clock_split.tcl)
+source flow/scripts/clock_split.tcl
+set clock_slew_target 45
+clock_split $clock_slew_target $clock_root_buffer 4 {estimate_parasitics -placement} $out/reports/cts_split.txt
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -272,6 +277,9 @@ puts $port_report [format "%d moved, %d undone; farthest port register %+.1f ps 
     [expr {[llength $port_moves] - $port_undone}] $port_undone $port_worst]
 close $port_report
 
+# the nets that the balance and the port moves loaded again
+clock_split $clock_slew_target $clock_root_buffer 4 {estimate_parasitics -placement} $out/reports/cts_split_final.txt
+
 # arrivals reached
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -323,6 +331,7 @@ report_worst_slack -min >> $out/reports/cts_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/cts_timing.txt
 report_design_area >> $out/reports/cts_timing.txt
 report_clock_skew >> $out/reports/cts_clock.txt
+check_clock_slew $clock_slew_limit
 
 global_connect
 write_db $out/5_cts.odb
