@@ -319,3 +319,43 @@ give the causes and fixes.
      - 73,034 after the first pass (72,145 without padding), 25,908 after the second; 19,942 at 30% of the third when stopped
      - \-
      - top_backend
+   * - detailed route of the padding-only database at 12 threads with a snapshot after every pass (top_route.tcl of b117a9b by hand)
+     - top
+     - detailed route, second pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 73,034 after the first pass, 25,908 after the second (the counts at 8 threads); stopped in the third
+     - \-
+     - top_backend
+   * - clock tree with the clock nets split below 45 ps (tree stage of 8c5f6c9 by hand on 39b5e99's scan database)
+     - top
+     - clock tree
+     - -21.7
+     - -70
+     - +5.1
+     - \-
+     - \-
+     - 636 split buffers, 960 delay buffers, 59% utilization
+     - top_backend
+   * - global route and repair of that tree (stages of 8c5f6c9 by hand)
+     - top
+     - global route
+     - +15.4
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 974 slew buffers, 270 hold buffers; no clock pin over 60 ps at the typical corner
+     - top_backend
+   * - detailed route of that global route (top_route.tcl of 8c5f6c9 by hand, 12 threads)
+     - top
+     - detailed route, seventh pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 80,252 after the first pass, 30,868, 28,107, 9,703, 6,876, 5,774 and 5,339 after the next six; still running when the session ended
+     - \-
+     - top_backend

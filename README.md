@@ -21,22 +21,26 @@ scripts are those of `b06a42a`), its sign-off run printed `SIGNOFF PASS
 dne_tile: 27 passed` with the same figures as the earlier run of
 `6af7951` (`runs/tile_signoff.txt`). The top is through placement, scan,
 its clock tree (a trunk of the project's own, an H-tree to a tap at each
-tile column, `flow/scripts/clock_trunk.tcl`, with a branch balance by
+tile column, `flow/scripts/clock_trunk.tcl`, with clock nets split below
+a slew target, `flow/scripts/clock_split.tcl`, and a branch balance by
 delay buffers) and its global route and repair, where setup is +15 ps,
-TNS 0 and hold +8.0 ps on the route's estimate. Its detailed route is
-the open item. At placement density 0.40 the router's first pass ended
-at 72,145 violations, most of them in the window builder's cluster in
-the island, end-of-line keep-out on M2 there, and shorts on M6 over the SRAMs nearest the island. A routability-driven
-placement and a smaller M6 capacity over the SRAMs were tried and
-dropped at global route; the flow now pads every cell by a site at each
-legalization. With it the first pass ended at 73,034 and the second at
-25,908; the third stood at 19,942 at 30% when it was stopped at the end
-of the session, so whether the
-route converges is not known (`runs/top_backend.rst`,
-`runs/top_congestion_8c5e887.png`). GDS and the top's
-sign-off run follow the detailed route. Figures come from the runs named
+TNS 0 and hold +8.0 ps on the route's estimate and no clock pin is over
+60 ps at the typical corner (185 were before the split). Its detailed
+route is the open item. Every placement tried so far has ended the
+router's first pass at 72,000 violations or more, most of them in the
+window builder's cluster in the island, end-of-line keep-out on M2 and
+M4 there, and shorts on M6 over the SRAMs nearest the island. With the
+earlier tree the second pass ended at 25,908. The route stage now
+saves the database after every pass, so a route can go on in a later
+session (`runs/top_backend.rst`, `runs/top_congestion_8c5e887.png`).
+The route of the current tree, run by hand with the stages of
+`8c5f6c9`, stood at 80,252 violations after its first pass, 9,703 after
+its fourth and 5,339 after its seventh, falling by 8% a pass at the end,
+with most of what was left on M6 over `u_sram_l2_2`; it was still
+running when the session ended. GDS and the top's sign-off run follow
+the detailed route. Figures come from the runs named
 beside them (records in `runs/`): the tile's from that make build, the
-top's from the runs of commits `39b5e99` and `8c5e887` as marked, the
+top's from the runs of commits `39b5e99`, `8c5e887` and `8c5f6c9` as marked, the
 bench's from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 30 ps setup uncertainty; the top's figures rest on
 the tile's timing views and the SRAMs' typical-only view, so they are
@@ -47,10 +51,11 @@ estimates.
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (361 s at -j 8) | `make signoff-run-tile` on the tile of `make tile` at `f330bb6` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -13.8 ps, TNS -117 ps, hold -8.6 ps (placement estimate); after the global route and its repair WNS +15 ps, TNS 0, hold +8.0 ps (route estimate; -96.8 ps, -4,638 ps and -14.9 ps before repair) | `make top-cts` at `39b5e99`; route and repair stages of `8c5e887`'s flow, run by hand on that tree |
-| top clock tree | balanced registers, tiles early by their insertion delay | on the global route 658.3 to 741.4 ps from the port, mean 718.5 ps, standard deviation 8.7 ps (1st to 99th percentile 697.7 to 737.8 ps) | route stage of `8c5e887`'s flow on the tree of `39b5e99` |
-| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -14.2 ps from the mean after the tree, -13.5 ps at the global route stage's port step | `make top-cts` at `39b5e99`, route stage as above |
-| top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,846 gcells outside the macros at 90% usage or more | route stage as above |
+| top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair) | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99` |
+| top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps) | as above |
+| top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`) | as above, read outside the flow one corner a session |
+| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step | as above |
+| top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more | as above |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -69,17 +74,20 @@ bit-exact model and its cases, the full RTL of both levels (frozen), the
 testbenches, the latency and four-state reset checks, both levels through
 placement, the tile through routing, GDS, views and a sign-off run that
 prints SIGNOFF PASS, the top's scan chains, its clock trunk and balanced
-tree, its global route without overflow and with setup and hold met on
+tree with every clock pin under the slew limit on the route's estimate,
+its global route without overflow and with setup and hold met on
 the route's estimate, and the project's own sign-off checks with `make
 signoff` (`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
 top's detailed route. Its first pass has stood at 72,145 violations or
 more on every placement tried so far (120,823 at density 0.60), the
-second pass of the current flow ended at 25,908, and a whole route takes
-longer than what is left of a working session after the rebuild, since
-each pass of the router over the top takes 46 to 95 minutes at eight
-threads. The global
+seventh pass of the current tree's route ended at 5,339, most of them
+M6 shorts and spacing over `u_sram_l2_2`, where the west SRAM group's
+buses cross the SRAMs on their only horizontal layer, and a whole route
+takes longer than a working session: the first passes over the top take
+31 to 36 minutes at twelve threads and the later ones 14 to 24, and a route that goes on from a saved pass first spends three
+passes in the router's incremental mode, which change little. The global
 route's map (`reports/groute_congestion.txt`, written by the route stage)
 and the router's report after each pass (`scripts/drc_summary.py`) place
 the cause in the traffic along the spine: the horizontal layers carry
@@ -93,9 +101,10 @@ timing, IR drop, layout picture and a whole `make signoff`; the top's own
 cell count over the sign-off size bar; the die outline at 2.62:1; one top
 mutant survives (the stream buffer's fourth word, which the design never
 fills, `runs/mutant_survivors.rst`); the bench runs take about 45 to 63 s
-against an aim of 40 s; the clock tree stage does not stop on a clock net
-that the tree builder leaves without a tree (seen once, on a clone of a
-clock gate that the tree builder made, `runs/top_backend.rst`).
+against an aim of 40 s. The clock tree stage now stops on any clock pin
+over 60 ps at SS on the placement estimate, which also covers the clone
+of a clock gate that the tree builder once left without a tree; its clock
+figures are estimates until the route is extracted.
 
 ## Using the repository
 
