@@ -351,11 +351,11 @@ give the causes and fixes.
      - top_backend
    * - detailed route of that global route (top_route.tcl of 8c5f6c9 by hand, 12 threads)
      - top
-     - detailed route, seventh pass
+     - detailed route, ninth pass
      - \-
      - \-
      - \-
      - \-
-     - 80,252 after the first pass, 30,868, 28,107, 9,703, 6,876, 5,774 and 5,339 after the next six; still running when the session ended
+     - 80,252 after the first pass, 30,868, 28,107, 9,703, 6,876, 5,774, 5,339, 4,831 and 4,637 after the next eight; still running when the session ended
      - \-
      - top_backend

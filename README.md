@@ -35,7 +35,7 @@ saves the database after every pass, so a route can go on in a later
 session (`runs/top_backend.rst`, `runs/top_congestion_8c5e887.png`).
 The route of the current tree, run by hand with the stages of
 `8c5f6c9`, stood at 80,252 violations after its first pass, 9,703 after
-its fourth and 5,339 after its seventh, falling by 8% a pass at the end,
+its fourth and 4,637 after its ninth, falling by 4% a pass at the end,
 with most of what was left on M6 over `u_sram_l2_2`; it was still
 running when the session ended. GDS and the top's sign-off run follow
 the detailed route. Figures come from the runs named
@@ -82,7 +82,7 @@ signoff` (`flow/signoff.mk`).
 Open (each miss of a sign-off check is a row of `signoff/pending`): the
 top's detailed route. Its first pass has stood at 72,145 violations or
 more on every placement tried so far (120,823 at density 0.60), the
-seventh pass of the current tree's route ended at 5,339, most of them
+ninth pass of the current tree's route ended at 4,637, most of them
 M6 shorts and spacing over `u_sram_l2_2`, where the west SRAM group's
 buses cross the SRAMs on their only horizontal layer, and a whole route
 takes longer than a working session: the first passes over the top take
