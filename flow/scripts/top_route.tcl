@@ -5,7 +5,9 @@
 # 76,651 violations after its first pass, against 5,499 on the tile: runs/top_backend.rst).
 source flow/scripts/setup.tcl
 # ROUTE_FROM names a snapshot of an earlier run of this stage (below) to go on from; the router then
-# starts from its wires (its incremental mode) instead of from the global route alone.
+# starts from its wires (its incremental mode) instead of from the global route alone. With ROUTE_ROUNDS
+# as well, the route goes on in rounds of repair passes of the project's own (route_rounds.tcl) instead of
+# the router's whole schedule, whose first passes on a routed database change little.
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
     read_db $::env(ROUTE_FROM)
 } else {
@@ -41,10 +43,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_debug_level DRT report 1
 # The debug group 'snapshot' writes the routed database after every pass (drt_iter<pass>.odb), so that a
 # route cut off by the end of a session is not lost: a pass over the top takes 45 to 95 minutes.
-file mkdir $out/route_snapshots
-detailed_route_debug -snapshot_dir $out/route_snapshots
-set_debug_level DRT snapshot 1
-detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log -verbose 1
+if {[info exists ::env(ROUTE_ROUNDS)] && $::env(ROUTE_ROUNDS) ne ""} {
+    source flow/scripts/route_rounds.tcl
+    route_rounds $::env(ROUTE_ROUNDS) [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : ""}]
+} else {
+    file mkdir $out/route_snapshots
+    detailed_route_debug -snapshot_dir $out/route_snapshots
+    set_debug_level DRT snapshot 1
+    detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log \
+        -verbose 1
+}
 check_antennas -report_file $out/reports/antennas.txt
 
 # a routed checkpoint ahead of fill, which can fail on a missing filler
