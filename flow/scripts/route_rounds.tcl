@@ -48,8 +48,15 @@ proc route_rounds {rounds until} {
     }
     detailed_route -single_step_dr -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 \
         -output_maze $out/logs/maze.log -verbose 1
-    set last 0
-    set pass 0
+    # The router holds no violations of the snapshot when it starts, so a repair pass would find nothing to
+    # rip up (a first trial ended at once with none): the first pass is the router's incremental one, as
+    # its own schedule starts on a routed database, which checks every window and leaves the violations
+    # for the rounds.
+    set start [clock seconds]
+    drt::step_dr 7 0 3 $route_shape_cost 0 $route_shape_cost 0.95 3 1
+    set last [expr {[clock seconds] - $start}]
+    puts [format "route incremental pass: %d violations, %d s" [drt::detailed_route_num_drvs] $last]
+    set pass 1
     set stop ""
     foreach round $rounds {
         lassign [dict get $route_round_costs $round] drc marker fixed maze decay
