@@ -81,7 +81,7 @@ $(top_build)/6_1_groute.odb: $(top_build)/6_1_groute.sha
 
 $(top_build)/6_2_route.sha: $(top_build)/6_1_groute.odb FORCE
 	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_route.tcl flow/scripts/route_rounds.tcl \
-	    flow/scripts/clock_nets.tcl)
+	    flow/scripts/net_names.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_2_route.odb: LEVEL = dne_top
 $(top_build)/6_2_route.odb: $(top_build)/6_2_route.sha
 	$(call run,route,$(OPENROAD) flow/scripts/top_route.tcl)

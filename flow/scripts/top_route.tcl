@@ -55,6 +55,10 @@ if {[info exists ::env(ROUTE_ROUNDS)] && $::env(ROUTE_ROUNDS) ne ""} {
 }
 check_antennas -report_file $out/reports/antennas.txt
 
+# nets named like an instance, which a SPEF reader takes for that instance's pins (net_names.tcl)
+source flow/scripts/net_names.tcl
+rename_colliding_nets
+
 # a routed checkpoint ahead of fill, which can fail on a missing filler
 write_db $out/6_2_route.odb
 
