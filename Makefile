@@ -108,7 +108,7 @@ $(2)/6_final.odb: $(2)/6_final.sha
 	$$(call run,finish,$(OPENROAD) flow/scripts/finish.tcl)
 
 $(2)/6_final.gds.sha: $(2)/6_final.odb FORCE
-	$$(call stamp,$$< flow/scripts/stream.py)
+	$$(call stamp,$$< flow/scripts/stream.py flow/scripts/gds_places.py)
 $(2)/6_final.gds: LEVEL = $(1)
 $(2)/6_final.gds: $(2)/6_final.gds.sha
 	$$(call run,gds,$(PYTHON_EXE) flow/scripts/stream.py $(1) $(2)/6_final.def $$@)

@@ -94,7 +94,7 @@ $(top_build)/6_final.odb: $(top_build)/6_final.sha
 
 # the SRAM model has no layout, and the tiles come from their own GDS
 $(top_build)/6_final.gds.sha: $(top_build)/6_final.odb build/dne_tile/6_final.gds FORCE
-	$(call stamp,$< build/dne_tile/6_final.gds $(tile_views)/dne_tile.lef flow/scripts/stream.py)
+	$(call stamp,$< build/dne_tile/6_final.gds $(tile_views)/dne_tile.lef flow/scripts/stream.py flow/scripts/gds_places.py)
 $(top_build)/6_final.gds: LEVEL = dne_top
 $(top_build)/6_final.gds: $(top_build)/6_final.gds.sha
 	$(call run,gds,$(PYTHON_EXE) flow/scripts/stream.py dne_top $(top_build)/6_final.def $@ \

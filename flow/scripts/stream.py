@@ -4,6 +4,8 @@ import os
 
 import klayout.db as kdb
 
+import gds_places
+
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("def_file")
@@ -61,6 +63,15 @@ for block_gds in args.gds:
             info = block_layout.get_info(index)
             target.shapes(layout.layer(info)).insert(block_top.shapes(index))
 
+# Macros and blocks are placed again from the DEF: the reader's placements of flipped ones came out
+# one cell height too low in some runs (gds_places.py).
+macros = sorted(gds_places.lef_sizes(args.lef))
+if macros:
+    for instance in [instance for instance in top.each_inst() if instance.cell.name in macros]:
+        instance.delete()
+    for master, trans in gds_places.places(args.def_file, macros, gds_places.lef_sizes(args.lef)):
+        top.insert(kdb.DCellInstArray(layout.cell(master).cell_index(), trans))
+
 stream = kdb.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(args.design).copy_tree(top)
@@ -75,3 +86,7 @@ stream.write(args.gds_file)
 layers = sorted((stream.get_info(index).layer, stream.get_info(index).datatype) for index in stream.layer_indexes()
                 if not top.shapes(index).is_empty())
 print(f"{args.gds_file}: {len(list(stream.each_cell()))} cells, top layers {layers}")
+
+# every block and macro of the given LEF files where the DEF places it
+if macros:
+    gds_places.check(args.def_file, args.gds_file, args.design, args.lef, macros)
