@@ -64,7 +64,10 @@ foreach lib $libs {
 abc -D $abc_period -constr $constraints {*}$lib_args {*}$dont_use_args
 setundef -zero
 
-splitnets -ports
+# Ports stay buses, as in the RTL: split into single bits they reached the layout as escaped names
+# (\s_axis_tdata[0]), and the sign-off's netlist simulation found the RTL's ports s_axis_tdata,
+# m_axis_tdata, scan_in and scan_out missing from both netlists.
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
