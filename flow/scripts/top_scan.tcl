@@ -112,8 +112,11 @@ if {$tile_chains == 0} {
 }
 
 # chain ends
-# Placement buffered each scan port all the way to its tile. Those repeaters go, and a buffer at each
-# pin joins the port to the top's own flops instead.
+# Placement buffered each scan_in port all the way to its tile's first chain, as the RTL connects
+# them, and that path stays: the top's own flops follow the tile. The sign-off's equivalence check
+# compares every macro input with the synthesized netlist, scan_en held at 0, and an earlier stitching
+# that put half of the top's flops ahead of the tile failed it on the tiles' scan_in[0]. Placement's
+# repeaters to scan_out go, and a buffer at the port joins it to the chain's last flop.
 proc repeaters_from {net} {
     set repeaters {}
     while 1 {
@@ -145,7 +148,6 @@ proc port_buffer {port name} {
 
 set last_chain "scan_out\[[expr {$tile_chains - 1}]\]"
 set tiles {}
-set heads {}
 set tails {}
 for {set t 0} {[find_port "scan_in\[$t\]"] ne "NULL"} {incr t} {
     set port [port_net "scan_in\[$t\]"]
@@ -158,15 +160,7 @@ for {set t 0} {[find_port "scan_in\[$t\]"] ne "NULL"} {incr t} {
     if {[$tile findITerm "scan_in\[$tile_chains\]"] ne "NULL" || [$tile findITerm $last_chain] eq "NULL"} {
         error "[$tile getName] has a different chain count from $tile_report"
     }
-    $load disconnect
-    remove_repeaters $repeaters
     lappend tiles $tile
-
-    set buffer [port_buffer $port scan_in_buffer_$t]
-    [$buffer findITerm A] connect $port
-    set head [new_net scan_in_buffered_$t]
-    [$buffer findITerm Y] connect $head
-    lappend heads $head
 
     set port [port_net "scan_out\[$t\]"]
     set source [$tile findITerm $last_chain]
@@ -188,9 +182,8 @@ if {$chain_count == 0} {
 
 # segments
 # The flops are split at the height that gives each tile row its share, and each row's part is cut
-# west to east into stripes of equal count, one for each tile of the row in the same order. The half
-# of a stripe nearer the tile row leads east from scan_in to the tile, and the half nearer the spine's
-# middle returns west from the tile to scan_out, so that no port or tile pin is far from its stage.
+# west to east into stripes of equal count, one for each tile of the row in the same order. A stripe
+# leads from its tile west to scan_out, so that no tile pin is far from its first stage.
 set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set rows [dict create north {} south {}]
 foreach tile $tiles {
@@ -226,25 +219,15 @@ proc snake {entries eastward} {
     return [lmap entry $order {lindex $entry 0}]
 }
 
-set outbound [dict create]
-set inbound [dict create]
+set segments [dict create]
 dict for {side row} $rows {
     set row [lsort -integer -index 1 $row]
     set part [lsort -real -index 1 [dict get $halves $side]]
     set count [llength $part]
     set stripes [llength $row]
     for {set k 0} {$k < $stripes} {incr k} {
-        set stripe [lsort -real -index 2 [lrange $part [expr {$k * $count / $stripes}] [expr {($k + 1) * $count / $stripes - 1}]]]
-        set split [expr {[llength $stripe] / 2}]
-        set inner [lrange $stripe 0 [expr {$split - 1}]]
-        set outer [lrange $stripe $split end]
-        if {$side eq "south"} {
-            set inner [lrange $stripe end-[expr {$split - 1}] end]
-            set outer [lrange $stripe 0 end-$split]
-        }
-        set tile [lindex $row $k 0]
-        dict set outbound $tile [snake $outer 1]
-        dict set inbound $tile [snake $inner 0]
+        set stripe [lrange $part [expr {$k * $count / $stripes}] [expr {($k + 1) * $count / $stripes - 1}]]
+        dict set segments [lindex $row $k 0] [snake $stripe 0]
     }
 }
 
@@ -252,16 +235,9 @@ dict for {side row} $rows {
 # SDFH has only QN, so every stage inverts the shifted bit.
 for {set t 0} {$t < $chain_count} {incr t} {
     set tile [lindex $tiles $t]
-    set previous [lindex $heads $t]
-    foreach flop [dict get $outbound $tile] {
-        [$flop findITerm SI] connect $previous
-        set previous [[$flop findITerm QN] getNet]
-    }
-    [$tile findITerm "scan_in\[0\]"] connect $previous
-
     set previous [new_net scan_tile_out_$t]
     [$tile findITerm $last_chain] connect $previous
-    foreach flop [dict get $inbound $tile] {
+    foreach flop [dict get $segments $tile] {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
