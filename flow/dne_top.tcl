@@ -110,7 +110,7 @@ set slew_margin 20
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
 set congestion_iterations 30
 set route_slack_floor 50
-set route_threads 8
+set route_threads 12
 set fill_cells {}
 foreach vt {L R SL} {
     lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
