@@ -52,6 +52,10 @@ scan-shift-top:
 	$(call own_check,env SCAN_SHIFT_DIR=$(own_out)/scan_shift_top scripts/scan_shift.sh \
 	    $(call layout,dne_top,v) build/dne_top/reports/scan_chains.txt $(call layout,dne_tile,v))
 
+# the proof for the false setup path from scan_in in func mode (flow/sdc/dne_top.sdc)
+scan-in-paths:
+	$(call own_check,scripts/scan_in_paths.py $(call layout,dne_top,v) $(call layout,dne_tile,v))
+
 four-state-check:
 	$(call own_check,scripts/four_state_check.sh)
 
@@ -95,7 +99,7 @@ floorplan-check-tile:
 top-floorplan-check:
 	$(call own_check,env CHECK_DB=$(call layout,dne_top,odb) $(OPENROAD) scripts/top_floorplan_check.tcl)
 
-own_checks := scan-shift-tile scan-shift-top four-state-check latency-check flat-timing-slow flat-timing-fast \
+own_checks := scan-shift-tile scan-shift-top scan-in-paths four-state-check latency-check flat-timing-slow flat-timing-fast \
 	$(addprefix clock-check-tile-,$(clock_sessions)) $(addprefix clock-check-top-,$(clock_sessions)) \
 	vt-share-tile vt-share-top floorplan-check-tile top-floorplan-check
 

@@ -26,6 +26,11 @@ Script                         Target                           Read
 ``floorplan_check.tcl``        tile outline, utilization,       floorplan, placement and final
                                pins, layers, chains             layout of the tile
 ``scan_shift.sh``              shift through every chain        final netlists
+``scan_in_paths.py``           scan_in reaches only the tiles'  final netlists of both levels
+                               first scan flops' SI, whose
+                               scan enables come from scan_en
+                               (the proof for the false setup
+                               path from scan_in in func mode)
 ``latency_check.sh``           22 cycles per voxel              RTL
 ``four_state_check.sh``        no unknown control output        RTL
 =============================  ===============================  =====================================
@@ -141,6 +146,11 @@ clock check                    SPEF path that does not exist                 ``F
 clock check                    the flow's ``6_final.odb`` with sign-off's    ``240 drivers without full parasitics``
                                SPEF
 clock check                    routed tile (a real miss)                     ``48 clock pins over 60 ps``
+scan_in paths                  final top of the earlier stitching, with      ``FAIL, 16 problems``, e.g. ``top
+                               half of the top's flops ahead of each tile    scan_in[10] reaches 1 pins, e.g.
+                                                                             ['act_data[735]_reg/SI'], not one tile
+                                                                             scan_in[0]``; on the restitched top of
+                                                                             ``a7f062b`` (scan stage) it passes
 vt share                       tile with every third LVT and RVT cell        ``SLVT is 36.5 % of 25516 cells``
                                swapped to SLVT (8,098 cells)
 vt share                       tile layout given as the top                  ``holds dne_tile, not dne_top``

@@ -33,6 +33,13 @@ set west_inputs [get_ports {rst_n s_axis_tvalid s_axis_tlast s_axis_tdata* scan_
 set_input_delay {*}$outside -max [dict get {func 380 shift 2000} $mode] $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 
+# scan_in reaches only the SI pins of the tiles' first scan flops, through buffers (proved on the final
+# netlists by scripts/scan_in_paths.py), and scan_en holds SI unselected in func mode, so no setup path
+# starts at scan_in there; its hold check stays
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
+
 # The backprojector abuts the west edge, so tready gets the input budget.
 set_output_delay {*}$outside -max [dict get {func 380 shift 2000} $mode] [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
