@@ -359,3 +359,23 @@ give the causes and fixes.
      - 80,252 after the first pass, 30,868, 28,107, 9,703, 6,876, 5,774, 5,339, 4,831 and 4,637 after the next eight; still running when the session ended
      - \-
      - top_backend
+   * - that route going on from its ninth pass in rounds (route_rounds.tcl of d4b233f by hand, 12 threads)
+     - top
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,720 after the incremental pass, 4,249 at 80% of the first repair pass when stopped for memory (42.9 GB)
+     - \-
+     - top_signoff
+   * - finish, GDS and sign-off run on the ninth pass's snapshot (stages of 39ccf98 by hand)
+     - top
+     - sign-off run
+     - -155.0
+     - -31,890
+     - -47.0
+     - \-
+     - 4,637 router violations; 120 groups of shorted nets in LVS
+     - 59% utilization
+     - top_signoff

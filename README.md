@@ -19,42 +19,53 @@ tile is signed off at its level: rebuilt by `make tile` at commit
 `f330bb6` from an empty build folder on a new machine (its RTL and flow
 scripts are those of `b06a42a`), its sign-off run printed `SIGNOFF PASS
 dne_tile: 27 passed` with the same figures as the earlier run of
-`6af7951` (`runs/tile_signoff.txt`). The top is through placement, scan,
-its clock tree (a trunk of the project's own, an H-tree to a tap at each
-tile column, `flow/scripts/clock_trunk.tcl`, with clock nets split below
-a slew target, `flow/scripts/clock_split.tcl`, and a branch balance by
-delay buffers) and its global route and repair, where setup is +15 ps,
-TNS 0 and hold +8.0 ps on the route's estimate and no clock pin is over
-60 ps at the typical corner (185 were before the split). Its detailed
-route is the open item. Every placement tried so far has ended the
-router's first pass at 72,000 violations or more, most of them in the
-window builder's cluster in the island, end-of-line keep-out on M2 and
-M4 there, and shorts on M6 over the SRAMs nearest the island. With the
-earlier tree the second pass ended at 25,908. The route stage now
-saves the database after every pass, so a route can go on in a later
-session (`runs/top_backend.rst`, `runs/top_congestion_8c5e887.png`).
-The route of the current tree, run by hand with the stages of
-`8c5f6c9`, stood at 80,252 violations after its first pass, 9,703 after
-its fourth and 4,637 after its ninth, falling by 4% a pass at the end,
-with most of what was left on M6 over `u_sram_l2_2`; it was still
-running when the session ended. GDS and the top's sign-off run follow
-the detailed route. Figures come from the runs named
-beside them (records in `runs/`): the tile's from that make build, the
-top's from the runs of commits `39b5e99`, `8c5e887` and `8c5f6c9` as marked, the
-bench's from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 30 ps setup uncertainty; the top's figures rest on
-the tile's timing views and the SRAMs' typical-only view, so they are
-estimates.
+`6af7951` (`runs/tile_signoff.txt`). Since then the GDS stage places
+blocks and macros itself (`ee2df58`), so the tile's GDS is streamed again
+by the next `make tile` and its sign-off run must be repeated on it.
+
+The top has been through every stage once, on a route that is not clean.
+The stages after the route and the whole sign-off command ran by hand on
+the snapshot of the ninth pass of the current tree's route (4,637 router
+violations, stages of `8c5f6c9` up to the route, of `39ccf98` after it):
+finish, extraction, GDS and the layout picture take about six minutes,
+and the sign-off run found what is listed in `runs/top_signoff.rst`.
+Four of its failures came from the flow and are fixed (ports split into
+bits by the top's synthesis, half of the top's scan flops ahead of each
+tile, the south row of tiles misplaced in the GDS, nets named like
+instances in the SPEF and in Yosys). What is left is the route itself
+(its shorts fail LVS, DRC and the routing check), timing after the route
+(setup -155.0 ps at SS, mostly at the write data of `u_sram_l3_1` and
+`u_sram_l3_2`, hold -47.0 ps, 611 pins over the slew limit, 108 of 232
+port registers beyond the skew bound). The `rtl` check failed on the
+same tile pins as the equivalence check, and passes without that
+difference in separate runs. The clock arrivals grew by 59 ps on average
+from the global route's estimate to the extracted layout, by 71 ps in
+the window builder and by 4 to 8 ps at the east SRAMs, so the tree that
+was balanced on the estimate is skewed after the route. `make top` at
+`3354a5e` rebuilt the top with the fixes, and on its clock-tree database
+the gatesim, equiv and rtl checks pass (`runs/top_signoff.rst`, "Logic
+checks on the fixed flow"); its global and detailed route were still
+running at the time of writing.
+
+![routed top, ninth pass](runs/top_route_pass8.png)
+
+Figures come from the runs named beside them (records in `runs/`): the
+tile's from that make build, the top's from the runs of commits
+`39b5e99`, `8c5e887`, `8c5f6c9` and `39ccf98` as marked, the bench's
+from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty; the top's figures rest on the tile's
+timing views and the SRAMs' typical-only view.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (361 s at -j 8) | `make signoff-run-tile` on the tile of `make tile` at `f330bb6` |
+| top sign-off | SIGNOFF PASS | not signed off; on the ninth route pass `SIGNOFF FAIL dne_top (not signed off): 16 passed`, with gatesim, power, ir, equiv and rtl failing on flow faults fixed since, and routing, lvs, drc, electrical, slack and clocks on the route and its timing | `signoff run` by hand, `runs/top_signoff.rst` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair) | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99` |
-| top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps) | as above |
-| top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`) | as above, read outside the flow one corner a session |
-| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step | as above |
+| top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst` |
+| top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
+| top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`); extracted after the ninth route pass 15 register clock pins over, worst 76.2 ps | as above, read outside the flow one corner a session; extracted from the sign-off run |
+| top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step; extracted after the ninth route pass 108 of 232 beyond the 47.15 ps bound, worst 55.3 ps | as above |
 | top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more | as above |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
@@ -65,7 +76,7 @@ estimates.
 | die outline | about 3:1 | 736.1 x 280.8 um, 2.62:1 | top placement |
 | channels between tiles | at most 10 um | 4.32 um | top placement |
 | SLVT share | at most 25% per level | tile 6.1% (routed), top 1.1% (development run) | `make vt-share` |
-| static IR drop | tile 1.0%, top 2.0% | tile passes sign-off's check; top not measured | tile back end |
+| static IR drop | tile 1.0%, top 2.0% | tile passes sign-off's check; top not measured (the check stopped on the netlist's split ports) | tile back end; `runs/top_signoff.rst` |
 | scan shift | every chain flushes | tile: 4 chains of 600 or 601 pass; top: 16 chains of 3,179 or 3,180 pass on a development placement (now 3,244 or 3,245) | `scripts/scan_shift.sh` |
 | coverage, mutants | 90% lines and branches | top 99.8% lines, 99.7% branches, mutants 96.7% (control 100%) | `make function-top` |
 
@@ -76,35 +87,38 @@ placement, the tile through routing, GDS, views and a sign-off run that
 prints SIGNOFF PASS, the top's scan chains, its clock trunk and balanced
 tree with every clock pin under the slew limit on the route's estimate,
 its global route without overflow and with setup and hold met on
-the route's estimate, and the project's own sign-off checks with `make
+the route's estimate, the stages after the route (finish, extraction,
+GDS with a check of every block's place) and a whole sign-off run of the
+top on a route snapshot, and the project's own sign-off checks with `make
 signoff` (`flow/signoff.mk`).
 
-Open (each miss of a sign-off check is a row of `signoff/pending`): the
-top's detailed route. Its first pass has stood at 72,145 violations or
-more on every placement tried so far (120,823 at density 0.60), the
-ninth pass of the current tree's route ended at 4,637, most of them
-M6 shorts and spacing over `u_sram_l2_2`, where the west SRAM group's
-buses cross the SRAMs on their only horizontal layer, and a whole route
-takes longer than a working session: the first passes over the top take
-31 to 36 minutes at twelve threads and the later ones 14 to 24, and a route that goes on from a saved pass first spends three
-passes in the router's incremental mode, which change little. The global
-route's map (`reports/groute_congestion.txt`, written by the route stage)
-and the router's report after each pass (`scripts/drc_summary.py`) place
-the cause in the traffic along the spine: the horizontal layers carry
-36 to 39% of their tracks and the vertical ones 3 to 20%, and the hot
-squares are the window builder's cluster and the west SRAM group's buses
-over M6. The changes that are left reach the floorplan or the RTL (the
-SRAM groups' arrangement and orientation, the spine's height, or where
-each tile's 64 bits of the window are selected); none has been tried.
-Behind the route: the top's GDS, sign-off run, flat
-timing, IR drop, layout picture and a whole `make signoff`; the top's own
-cell count over the sign-off size bar; the die outline at 2.62:1; one top
-mutant survives (the stream buffer's fourth word, which the design never
-fills, `runs/mutant_survivors.rst`); the bench runs take about 45 to 63 s
-against an aim of 40 s. The clock tree stage now stops on any clock pin
-over 60 ps at SS on the placement estimate, which also covers the clone
-of a clock gate that the tree builder once left without a tree; its clock
-figures are estimates until the route is extracted.
+Open (each miss of a sign-off check is a row of `signoff/pending`):
+
+- The top's detailed route. Its first pass has stood at 72,145 violations
+  or more on every placement tried so far, and the ninth pass of the
+  current tree's route ended at 4,637, most of them M6 shorts and spacing
+  over `u_sram_l2_2`, where the west SRAM group's buses cross the SRAMs on
+  their only horizontal layer, with the window builder's cluster next.
+  Passes take 13 to 36 minutes at twelve threads. A route can go on from a
+  saved pass in rounds of repair passes (`ROUTE_ROUNDS`), which skip the
+  router's first passes but save only at their end. The changes that are
+  left reach the floorplan or the RTL (the SRAM groups' arrangement and
+  orientation, the spine's height, or where each tile's 64 bits of the
+  window are selected); none has been tried.
+- Timing after the route. The clock tree is balanced on the global
+  route's estimate and the route adds 4 to 100 ps to the clock pins,
+  unevenly, so setup misses by 155 ps at the east SRAMs' write data, hold
+  by 47 ps in the collector, and the port registers spread beyond the
+  skew bound. The scan enable of the window builder's clock gates reaches
+  438 ps of slew, 611 pins over the limit in all.
+- The top's sign-off run on a clean route, its flat timing and IR drop,
+  and a whole `make signoff`; the tile's sign-off run on its GDS streamed
+  again.
+- The top's own cell count over the sign-off size bar (pending row); the
+  die outline at 2.62:1; one top mutant survives (the stream buffer's
+  fourth word, which the design never fills,
+  `runs/mutant_survivors.rst`); the bench runs take about 45 to 63 s
+  against an aim of 40 s.
 
 ## Using the repository
 
