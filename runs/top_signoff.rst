@@ -102,14 +102,20 @@ all registers                  13,688      +59.3 ps       +9.8 to +100.4
 =============================  ==========  =============  ===============
 
 The register arrivals went from a mean of 884.9 ps (standard deviation
-16.8 ps) to 944.1 ps (26.4 ps). The clock buffers' own delays grew by
-1.2 ps on average, so the growth is in the clock wires, and it is largest
-in the island, where the route is densest, and smallest at the east end.
+16.8 ps) to 944.1 ps (26.4 ps). Stage by stage the growth is small: over
+4,134 clock buffers the cell delay grew by 1.2 ps on average, and over
+17,846 driver-to-load arcs the wire delay by 0.3 ps (13.0 ps at most, on
+``clknet_2_1_0_u_collector.result_clk``). The real wires load each buffer a
+little more than the estimate did, and the tree is deep: the worst path's
+clock passes 30 buffers from the port to the collector's registers, half
+of them on the trunk, whose segments the slew split cut in two. The
+growth therefore adds up with depth, and it is largest below the island's
+clock gates and smallest at the east SRAMs.
 The tree was balanced on the estimate, so the late collector registers
 and the early ``u_sram_l3`` clock pins make the worst setup paths. The
-next change is to time the tree on what the route will give it: clock
-nets routed ahead of the signal nets or with wider spacing, or a clock
-balance after the route on the extracted layout.
+changes left are a shallower tree (fewer stages on the trunk), an
+estimate of the clock wires closer to the extraction while the tree is
+balanced, or a clock balance after the route on the extracted layout.
 
 Sign-off run
 ------------

@@ -106,8 +106,9 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   orientation, the spine's height, or where each tile's 64 bits of the
   window are selected); none has been tried.
 - Timing after the route. The clock tree is balanced on the global
-  route's estimate and the route adds 4 to 100 ps to the clock pins,
-  unevenly, so setup misses by 155 ps at the east SRAMs' write data, hold
+  route's estimate, and the routed wires load each of its up to 30 stages
+  a little more (1.5 ps a stage on average), which adds 4 to 100 ps to the
+  clock pins by depth, so setup misses by 155 ps at the east SRAMs' write data, hold
   by 47 ps in the collector, and the port registers spread beyond the
   skew bound. The scan enable of the window builder's clock gates reaches
   438 ps of slew, 611 pins over the limit in all.
