@@ -19,9 +19,10 @@ tile is signed off at its level: rebuilt by `make tile` at commit
 `f330bb6` from an empty build folder on a new machine (its RTL and flow
 scripts are those of `b06a42a`), its sign-off run printed `SIGNOFF PASS
 dne_tile: 27 passed` with the same figures as the earlier run of
-`6af7951` (`runs/tile_signoff.txt`). Since then the GDS stage places
-blocks and macros itself (`ee2df58`), so the tile's GDS is streamed again
-by the next `make tile` and its sign-off run must be repeated on it.
+`6af7951` (`runs/tile_signoff.txt`). Its GDS was streamed again by the
+GDS stage of `ee2df58`, which places blocks and macros itself, and the
+sign-off run on it printed `SIGNOFF PASS dne_tile: 27 passed` with the
+same figures.
 
 The top has been through every stage once, on a route that is not clean.
 The stages after the route and the whole sign-off command ran by hand on
@@ -59,7 +60,7 @@ timing views and the SRAMs' typical-only view.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted) | `signoff run --record`, make-built tile |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (361 s at -j 8) | `make signoff-run-tile` on the tile of `make tile` at `f330bb6` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (361 s at -j 8; again on the GDS streamed by `ee2df58`) | `make signoff-run-tile` on the tile of `make tile` at `f330bb6` |
 | top sign-off | SIGNOFF PASS | not signed off; on the ninth route pass `SIGNOFF FAIL dne_top (not signed off): 16 passed`, with gatesim, power, ir, equiv and rtl failing on flow faults fixed since, and routing, lvs, drc, electrical, slack and clocks on the route and its timing | `signoff run` by hand, `runs/top_signoff.rst` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
 | top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst` |
@@ -113,8 +114,7 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   skew bound. The scan enable of the window builder's clock gates reaches
   438 ps of slew, 611 pins over the limit in all.
 - The top's sign-off run on a clean route, its flat timing and IR drop,
-  and a whole `make signoff`; the tile's sign-off run on its GDS streamed
-  again.
+  and a whole `make signoff`.
 - The top's own cell count over the sign-off size bar (pending row); the
   die outline at 2.62:1; one top mutant survives (the stream buffer's
   fourth word, which the design never fills,
