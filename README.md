@@ -139,6 +139,14 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make top-rudy`, `make top-congestion` | the placer's routing-demand map of the placed top, and the global router's congestion map, each as a picture, a CSV and a summary outside the macros |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every check of the project's own (`flow/signoff.mk`), summarized in `build/signoff/own_checks.txt` |
 
+The top's route stage (`flow/scripts/top_route.tcl`) saves the database
+after every pass of the router in `build/dne_top/route_snapshots`. Run by
+hand with `ROUTE_FROM` set to such a snapshot, it goes on from it; with
+`ROUTE_ROUNDS` as well (for example `"2 3"`), it runs those rounds of
+repair passes of `flow/scripts/route_rounds.tcl` instead of the router's
+whole schedule, and stops ahead of a pass that would end after
+`ROUTE_UNTIL` (a time of day).
+
 The test command of the project is `make ci` (through `.ci/run`).
 
 | Folder | Contents |
