@@ -379,3 +379,23 @@ give the causes and fixes.
      - 4,637 router violations; 120 groups of shorted nets in LVS
      - 59% utilization
      - top_signoff
+   * - make top at 3354a5e (bus ports, restitched scan, false setup path from scan_in in func mode)
+     - top
+     - detailed route (running)
+     - +15.5
+     - 0
+     - +8.0
+     - 0
+     - 79,893 after the first pass
+     - 59% utilization
+     - top_signoff
+   * - logic checks on that build's clock-tree database (--only gatesim,equiv,rtl)
+     - top
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - gatesim 20 of 20, equiv 6 of 6, rtl 6 of 6 pass
+     - top_signoff

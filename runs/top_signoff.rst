@@ -222,3 +222,32 @@ and hold +5.6 ps on the placement estimate (-128.2 ps, -54,523 ps and
 the false setup path from ``scan_in``, had read -201.0 ps from
 ``scan_in[7]`` through seven buffers to tile 7, 380 ps of input budget and
 650 um of wire, and was stopped.
+
+Make build of the fixed flow (commit ``3354a5e``)
+-------------------------------------------------
+
+``make top`` from synthesis, on the tile of ``f330bb6``:
+
+==================  ===========  =============================================
+Stage               Time         Result
+==================  ===========  =============================================
+synthesis           108 s        bus ports, same cell count as before
+floorplan to PDN    15 s
+placement           397 s        68,871 cells (SLVT 0.1%), WNS -304.8 ps
+                                 before the scan stage's repair
+scan                57 s         16 chains of 3,244 or 3,245, no top flop
+                                 ahead of a tile
+clock tree          966 s        WNS -24.7 ps, TNS -2,637 ps, hold +5.6 ps
+global route        2,509 s      no overflow, 32,614 gcells outside the
+                                 macros at 90% or more; WNS -46.6 ps before
+                                 repair; register clock arrivals 826.5 ps
+                                 mean, 6.5 ps standard deviation
+repair              763 s        WNS +15.5 ps, TNS 0, hold +8.0 ps
+detailed route      running      79,893 violations after the first pass
+==================  ===========  =============================================
+
+The first pass's count and its classes (M6 shorts, end-of-line keep-out
+on M2) match the route of the same floorplan before the fixes (80,252),
+and the densest squares are the window builder's cluster (x 280 to 340 um,
+y 80 to 140 um). The route was still running when these lines were
+written.
