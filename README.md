@@ -45,8 +45,10 @@ the window builder and by 4 to 8 ps at the east SRAMs, so the tree that
 was balanced on the estimate is skewed after the route. `make top` at
 `3354a5e` rebuilt the top with the fixes, and on its clock-tree database
 the gatesim, equiv and rtl checks pass (`runs/top_signoff.rst`, "Logic
-checks on the fixed flow"); its global and detailed route were still
-running at the time of writing.
+checks on the fixed flow"). Its global route and repair met setup on the
+route's estimate (WNS +15.5 ps, TNS 0, hold +8.0 ps), and its detailed
+route stood at 79,893 violations after the first pass when these lines
+were written.
 
 ![routed top, ninth pass](runs/top_route_pass8.png)
 
