@@ -381,12 +381,12 @@ give the causes and fixes.
      - top_signoff
    * - make top at 3354a5e (bus ports, restitched scan, false setup path from scan_in in func mode)
      - top
-     - detailed route (running)
+     - detailed route, fourth pass
      - +15.5
      - 0
      - +8.0
      - 0
-     - 79,893 after the first pass
+     - 79,893, 31,563, 29,156 and 10,813 after the first four passes; stopped with the session
      - 59% utilization
      - top_signoff
    * - logic checks on that build's clock-tree database (--only gatesim,equiv,rtl)

@@ -243,11 +243,14 @@ global route        2,509 s      no overflow, 32,614 gcells outside the
                                  repair; register clock arrivals 826.5 ps
                                  mean, 6.5 ps standard deviation
 repair              763 s        WNS +15.5 ps, TNS 0, hold +8.0 ps
-detailed route      running      79,893 violations after the first pass
+detailed route      27, 32, 21   79,893, 31,563, 29,156 and 10,813 violations
+                    and 22 min   after the first four passes (12 threads, peak
+                                 40.2 GB)
 ==================  ===========  =============================================
 
-The first pass's count and its classes (M6 shorts, end-of-line keep-out
-on M2) match the route of the same floorplan before the fixes (80,252),
-and the densest squares are the window builder's cluster (x 280 to 340 um,
-y 80 to 140 um). The route was still running when these lines were
-written.
+The counts and their classes (M6 shorts, end-of-line keep-out on M2)
+follow the route of the same floorplan before the fixes (80,252, 30,868,
+28,107 and 9,703), and after the first pass the densest squares are the
+window builder's cluster (x 280 to 340 um, y 80 to 140 um). The route was
+still running in its fifth pass when the session ended, which stops it;
+its snapshots stay in the build folder.

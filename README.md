@@ -47,8 +47,9 @@ was balanced on the estimate is skewed after the route. `make top` at
 the gatesim, equiv and rtl checks pass (`runs/top_signoff.rst`, "Logic
 checks on the fixed flow"). Its global route and repair met setup on the
 route's estimate (WNS +15.5 ps, TNS 0, hold +8.0 ps), and its detailed
-route stood at 79,893 violations after the first pass when these lines
-were written.
+route stood at 10,813 violations after its fourth pass (79,893 after the
+first) when the session ended, close to the route of the same floorplan
+before the fixes.
 
 ![routed top, ninth pass](runs/top_route_pass8.png)
 
