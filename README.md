@@ -55,7 +55,7 @@ before the fixes.
 
 Figures come from the runs named beside them (records in `runs/`): the
 tile's from that make build, the top's from the runs of commits
-`39b5e99`, `8c5e887`, `8c5f6c9` and `39ccf98` as marked, the bench's
+`39b5e99`, `8c5e887`, `8c5f6c9`, `39ccf98` and `3354a5e` as marked, the bench's
 from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
