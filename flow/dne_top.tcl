@@ -99,6 +99,16 @@ set sram_clock_pin clk
 set block_clock_pin clk
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# Wire capacitance of the parasitic estimates on the clock layers, as factors on the platform's values
+# (read_constraints). On the snapshot of the ninth pass of 8c5f6c9's route, extracted by the sign-off
+# command at SS, the clock nets with 3 to 10 fF of wire on the global route's estimate had 1.26 times that
+# capacitance and those above 10 fF 1.36 times, the signal nets above 3 fF 1.09 and 1.14 times
+# (scripts/wire_capacitance.tcl, runs/top_route_capacity.rst), and the clock arrivals grew by 59 ps on
+# average and by 10 to 100 ps by register over the tree that was balanced on the estimate
+# (runs/top_signoff.rst). With these factors the tree is balanced, and the timing repaired, on wire closer
+# to the extracted.
+set estimate_capacitance_scale {M4 1.3 M5 1.3 M6 1.3 M7 1.3}
+
 # timing repair, in ps, as in the tile
 set setup_margin 15
 set hold_margin 8
@@ -108,6 +118,14 @@ set slew_margin 20
 # The SRAMs and tiles already take M1 to M4 and M1 to M5 where they stand, so the upper layers keep
 # most of their tracks for the spine buses.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
+# Over the SRAMs M6 is the only horizontal layer, and the global route's estimate of its tracks there
+# counts the supply stacks to the mesh only where they stand. At the global route of 3354a5e, 1,025 nets
+# crossed u_sram_l2_2 on M6 (1,148 after the repair) against about 1,120 free tracks, and M6 over the
+# west group kept most of the detailed route's shorts, while M4 beside the SRAMs carried 62% of its tracks
+# at the same cut (scripts/spine_cut.tcl). With 0.25 kept free there, 703 nets crossed on M6 and M4
+# beside the SRAMs carried 72%, without overflow in 48 minutes; with 0.30 the router's sixteenth pass
+# against overflow ran for over 50 minutes on one thread and was stopped (runs/top_route_capacity.rst).
+set sram_route_adjustments {M6 0.25}
 set congestion_iterations 30
 set route_slack_floor 50
 set route_threads 12

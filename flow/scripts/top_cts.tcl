@@ -319,6 +319,11 @@ set shift_delay_cell HB4xp67_ASAP7_75t_R
 source flow/scripts/shift_hold.tcl
 repair_shift_hold $hold_margin $shift_delay_cell 6 {estimate_parasitics -placement} $out/reports/cts_shift_hold.txt
 detailed_placement
+# the clock nets that the repair loaded again: with the estimate's clock-layer capacitance raised by 1.3
+# (estimate_capacitance_scale), the repair left two clock pins over the limit (74.2 ps at a buffer below the
+# collector's result clock gate) after the last split had brought every net under its target
+clock_split $clock_slew_target $clock_root_buffer 4 {estimate_parasitics -placement} $out/reports/cts_split_repair.txt
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

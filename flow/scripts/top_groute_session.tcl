@@ -29,3 +29,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# M6 over the SRAMs (sram_route_adjustments in the settings)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} { continue }
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    foreach {layer adjustment} $sram_route_adjustments {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+}
