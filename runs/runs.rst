@@ -399,3 +399,43 @@ give the causes and fixes.
      - \-
      - gatesim 20 of 20, equiv 6 of 6, rtl 6 of 6 pass
      - top_signoff
+   * - global route with M6 over the SRAMs at 0.30 (region), on the tree of make top at 3354a5e (by hand)
+     - top
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - not reached: the sixteenth pass against overflow ran over 50 minutes on one thread
+     - \-
+     - \-
+     - top_route_capacity
+   * - clock tree on the estimate's M4 to M7 wire at 1.3 times, global route with M6 over the SRAMs at 0.05 (region; stages of 603dc1c by hand, from the scan database of make top at 3354a5e)
+     - top
+     - global route
+     - -77.6 before repair
+     - -29,954 before repair
+     - -3.9 before repair
+     - 0
+     - \-
+     - 59% utilization
+     - top_route_capacity
+   * - the same with M6 over the SRAMs at 0.25 (region), as 603dc1c sets it, and its detailed route
+     - top
+     - detailed route, third pass
+     - -5.5
+     - -7
+     - +7.5
+     - 0
+     - 120,577, 32,514 and 29,399 after the first three passes; over the west SRAMs 383 of those listed after the third (5,119 in make top at 3354a5e); stopped with the session
+     - 59% utilization
+     - top_route_capacity
+   * - extraction of the second route pass's snapshots of that route and of make top at 3354a5e (scripts/clock_arrivals.tcl)
+     - top
+     - extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock arrivals +0.9 ps from the estimate on average (-39.7 to +22.3 ps), against +60.6 ps (+7.0 to +95.0 ps)
+     - \-
+     - top_route_capacity

@@ -51,11 +51,29 @@ route stood at 10,813 violations after its fourth pass (79,893 after the
 first) when the session ended, close to the route of the same floorplan
 before the fixes.
 
+Two changes followed, measured against that build
+(`runs/top_route_capacity.rst`). The estimate's wire on the clock
+layers M4 to M7 was light: long clock nets extracted at 1.26 to 1.36
+times the global route's estimate. The settings now raise that
+capacitance by 1.3 for the estimates, and the tree built on it kept its
+balance through the route: on the extracted snapshot of the second route
+pass, the clock arrivals moved from the estimate by +0.9 ps on average
+(-39.7 to +22.3 ps by pin) against +60.6 ps (+7.0 to +95.0 ps) in the make
+build, and the east SRAMs' clock pins stand 8 to 39 ps before the
+registers' mean instead of up to 50 ps. The global route also keeps part
+of M6 over the SRAMs free, which took a third of the M6 traffic off the
+west SRAMs. Rerouted by hand from the make build's scan database with
+these stages (`603dc1c`), the route stood at 120,577, 32,514 and 29,399 violations
+after its first three passes (make build: 79,893, 31,563 and 29,156), and
+the violations over the west SRAMs, where the earlier route stalled, fell
+from 5,119 to 383 of those listed after the third pass; nearly all that is
+left is the window builder's cluster in the island.
+
 ![routed top, ninth pass](runs/top_route_pass8.png)
 
 Figures come from the runs named beside them (records in `runs/`): the
 tile's from that make build, the top's from the runs of commits
-`39b5e99`, `8c5e887`, `8c5f6c9`, `39ccf98` and `3354a5e` as marked, the bench's
+`39b5e99`, `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e` and `603dc1c` as marked, the bench's
 from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -68,6 +86,7 @@ timing views and the SRAMs' typical-only view.
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
 | top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst` |
 | top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
+| top clock tree on the heavier estimate | extracted arrivals as balanced | register, SRAM and tile clock pins at SS (derated): estimate mean 978.5 ps, standard deviation 18.9 ps; extracted after the second route pass 979.4 ps, 22.5 ps, +0.9 ps on average (-39.7 to +22.3 ps by pin); make build of `3354a5e` by the same scripts +60.6 ps (+7.0 to +95.0 ps), extracted deviation 27.2 ps | stages of `603dc1c` by hand on the scan database of `make top` at `3354a5e`, `runs/top_route_capacity.rst` |
 | top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`); extracted after the ninth route pass 15 register clock pins over, worst 76.2 ps | as above, read outside the flow one corner a session; extracted from the sign-off run |
 | top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step; extracted after the ninth route pass 108 of 232 beyond the 47.15 ps bound, worst 55.3 ps | as above |
 | top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more | as above |
@@ -98,24 +117,29 @@ signoff` (`flow/signoff.mk`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`):
 
-- The top's detailed route. Its first pass has stood at 72,145 violations
-  or more on every placement tried so far, and the ninth pass of the
-  current tree's route ended at 4,637, most of them M6 shorts and spacing
-  over `u_sram_l2_2`, where the west SRAM group's buses cross the SRAMs on
-  their only horizontal layer, with the window builder's cluster next.
-  Passes take 13 to 36 minutes at twelve threads. A route can go on from a
-  saved pass in rounds of repair passes (`ROUTE_ROUNDS`), which skip the
-  router's first passes but save only at their end. The changes that are
-  left reach the floorplan or the RTL (the SRAM groups' arrangement and
-  orientation, the spine's height, or where each tile's 64 bits of the
-  window are selected); none has been tried.
-- Timing after the route. The clock tree is balanced on the global
-  route's estimate, and the routed wires load each of its up to 30 stages
-  a little more (1.5 ps a stage on average), which adds 4 to 100 ps to the
-  clock pins by depth, so setup misses by 155 ps at the east SRAMs' write data, hold
-  by 47 ps in the collector, and the port registers spread beyond the
-  skew bound. The scan enable of the window builder's clock gates reaches
-  438 ps of slew, 611 pins over the limit in all.
+- The top's detailed route. The ninth pass of the earlier tree's route
+  ended at 4,637 violations, most of them M6 shorts over `u_sram_l2_2`,
+  where the west SRAM group's buses cross the SRAMs on their only
+  horizontal layer. With part of M6 over the SRAMs kept free in the global
+  route, that region held 383 of the violations listed after the third
+  pass (5,119 before); the window builder's cluster in the island holds
+  nearly all the rest, and the route on the current stages was stopped
+  with the session after its passes listed above. Passes take 13 to 43
+  minutes at twelve threads. A route can go on from a saved pass
+  (`ROUTE_FROM`, with `ROUTE_ROUNDS` for rounds of repair passes).
+  Changes left for the cluster reach the placement or the RTL (where each
+  tile's 64 bits of the window are selected); none has been tried.
+- Timing after the route. On the earlier tree, balanced on the light
+  estimate, setup missed by 155 ps at the east SRAMs' write data, hold by
+  47 ps in the collector, and the port registers spread beyond the skew
+  bound. The tree on the heavier estimate keeps its balance after
+  extraction, but timing on a finished route of it has not been read.
+  The heavier estimate makes short nets too heavy: the decoder's and the
+  stream input's clock pins come out 20 to 28 ps earlier than estimated.
+  On the earlier route the scan enable of the window builder's clock
+  gates reached 438 ps of slew, 611 pins over the limit in all; the
+  repair on the heavier estimate placed 2,474 buffers against slew
+  (982 before).
 - The top's sign-off run on a clean route, its flat timing and IR drop,
   and a whole `make signoff`.
 - The top's own cell count over the sign-off size bar (pending row); the
