@@ -421,12 +421,12 @@ give the causes and fixes.
      - top_route_capacity
    * - the same with M6 over the SRAMs at 0.25 (region), as 603dc1c sets it, and its detailed route
      - top
-     - detailed route, third pass
+     - detailed route, fourth pass
      - -5.5
      - -7
      - +7.5
      - 0
-     - 120,577, 32,514 and 29,399 after the first three passes; over the west SRAMs 383 of those listed after the third (5,119 in make top at 3354a5e); stopped with the session
+     - 120,577, 32,514, 29,399 and 8,085 after the first four passes; over the west SRAMs 196 after the fourth (4,924 in make top at 3354a5e)
      - 59% utilization
      - top_route_capacity
    * - extraction of the second route pass's snapshots of that route and of make top at 3354a5e (scripts/clock_arrivals.tcl)

@@ -135,6 +135,7 @@ Pass        estimate x 1.3,   make build of     Time
 0           120,577           79,893            37 min 13 s
 1           32,514            31,563            43 min 17 s
 2           29,399            29,156            21 min 54 s
+3           8,085             10,813            19 min 45 s
 ==========  ================  ================  ==========
 
 Peak memory was 40.2 GB. The first pass is half as bad again. Of the violations that its report
@@ -149,6 +150,19 @@ third pass, and the island holds 24,713 against 21,215 of the 26,255 and
 26,901 listed (M4 8,435, M2 6,999, M3 3,890): the M6 traffic over the
 SRAMs, which kept most of the earlier routes' last violations, no longer
 stands in the way, and the window builder's cluster is what is left.
+
+After the fourth pass (the router's pass 3, its first that rips up only
+around violations) all 8,085 are listed: 196 over the west SRAMs (4,924
+in the make build), 7,204 in the island (5,689), mostly end-of-line
+keep-out and shorts on M2 to M4, and 673 east of it (195), of which 523 on
+M6 over the east SRAMs. The earlier tree's route brought its island from
+about 5,700 to under 700 between its fourth and ninth passes.
+
+In the global route's database of this build, the squares of 20 um in
+the window builder's cluster (x 240 to 420 um, y 80 to 140 um) hold 51 to
+62% cell area, of which the window builder's own cells are 16 to 27%;
+the island as a whole holds 10,561 um2 of the top's 13,533 um2 of cells
+(8,325 um2 after synthesis), 900 um2 of them in 8,824 hold buffers.
 
 Clock arrivals after the route
 ------------------------------

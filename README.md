@@ -63,11 +63,11 @@ build, and the east SRAMs' clock pins stand 8 to 39 ps before the
 registers' mean instead of up to 50 ps. The global route also keeps part
 of M6 over the SRAMs free, which took a third of the M6 traffic off the
 west SRAMs. Rerouted by hand from the make build's scan database with
-these stages (`603dc1c`), the route stood at 120,577, 32,514 and 29,399 violations
-after its first three passes (make build: 79,893, 31,563 and 29,156), and
-the violations over the west SRAMs, where the earlier route stalled, fell
-from 5,119 to 383 of those listed after the third pass; nearly all that is
-left is the window builder's cluster in the island.
+these stages (`603dc1c`), the route stood at 120,577, 32,514, 29,399 and
+8,085 violations after its first four passes (make build: 79,893, 31,563,
+29,156 and 10,813), and the violations over the west SRAMs, where the
+earlier route stalled, fell from 4,924 to 196 after the fourth pass;
+nearly all that is left is the window builder's cluster in the island.
 
 ![routed top, ninth pass](runs/top_route_pass8.png)
 
@@ -84,12 +84,12 @@ timing views and the SRAMs' typical-only view.
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (361 s at -j 8; again on the GDS streamed by `ee2df58`) | `make signoff-run-tile` on the tile of `make tile` at `f330bb6` |
 | top sign-off | SIGNOFF PASS | not signed off; on the ninth route pass `SIGNOFF FAIL dne_top (not signed off): 16 passed`, with gatesim, power, ir, equiv and rtl failing on flow faults fixed since, and routing, lvs, drc, electrical, slack and clocks on the route and its timing | `signoff run` by hand, `runs/top_signoff.rst` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` |
-| top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst` |
+| top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF; on the heavier clock-layer estimate of `603dc1c`, after the global route and its repair, WNS -5.5 ps, TNS -7 ps, hold +7.5 ps | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst`; the last by hand (`runs/top_route_capacity.rst`) |
 | top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
 | top clock tree on the heavier estimate | extracted arrivals as balanced | register, SRAM and tile clock pins at SS (derated): estimate mean 978.5 ps, standard deviation 18.9 ps; extracted after the second route pass 979.4 ps, 22.5 ps, +0.9 ps on average (-39.7 to +22.3 ps by pin); make build of `3354a5e` by the same scripts +60.6 ps (+7.0 to +95.0 ps), extracted deviation 27.2 ps | stages of `603dc1c` by hand on the scan database of `make top` at `3354a5e`, `runs/top_route_capacity.rst` |
 | top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`); extracted after the ninth route pass 15 register clock pins over, worst 76.2 ps | as above, read outside the flow one corner a session; extracted from the sign-off run |
 | top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step; extracted after the ninth route pass 108 of 232 beyond the 47.15 ps bound, worst 55.3 ps | as above |
-| top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more | as above |
+| top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more; with part of M6 over the SRAMs kept free (`603dc1c`), none in 47 min 30 s, and 703 guides on M6 across `u_sram_l2_2` against 1,025 | as above; the last by hand (`runs/top_route_capacity.rst`) |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -121,9 +121,9 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   ended at 4,637 violations, most of them M6 shorts over `u_sram_l2_2`,
   where the west SRAM group's buses cross the SRAMs on their only
   horizontal layer. With part of M6 over the SRAMs kept free in the global
-  route, that region held 383 of the violations listed after the third
-  pass (5,119 before); the window builder's cluster in the island holds
-  nearly all the rest, and the route on the current stages was stopped
+  route, that region held 196 of 8,085 violations after the fourth pass
+  (4,924 of 10,813 before); the window builder's cluster in the island
+  holds nearly all the rest (7,204), and the route on the current stages was stopped
   with the session after its passes listed above. Passes take 13 to 43
   minutes at twelve threads. A route can go on from a saved pass
   (`ROUTE_FROM`, with `ROUTE_ROUNDS` for rounds of repair passes).
