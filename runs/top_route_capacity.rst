@@ -158,6 +158,9 @@ keep-out and shorts on M2 to M4, and 673 east of it (195), of which 523 on
 M6 over the east SRAMs. The earlier tree's route brought its island from
 about 5,700 to under 700 between its fourth and ninth passes.
 
+The layout after that pass, from its snapshot by ``picture.tcl``, is
+``runs/top_route_603dc1c_pass3.png`` (reduced to 1,000 pixels).
+
 In the global route's database of this build, the squares of 20 um in
 the window builder's cluster (x 240 to 420 um, y 80 to 140 um) hold 51 to
 62% cell area, of which the window builder's own cells are 16 to 27%;
