@@ -351,7 +351,7 @@ give the causes and fixes.
      - top_backend
    * - detailed route of that global route (top_route.tcl of 8c5f6c9 by hand, 12 threads)
      - top
-     - detailed route, ninth pass
+     - detailed route, tenth pass
      - \-
      - \-
      - \-
@@ -421,12 +421,12 @@ give the causes and fixes.
      - top_route_capacity
    * - the same with M6 over the SRAMs at 0.25 (region), as 603dc1c sets it, and its detailed route
      - top
-     - detailed route, fourth pass
+     - detailed route, tenth pass
      - -5.5
      - -7
      - +7.5
      - 0
-     - 120,577, 32,514, 29,399 and 8,085 after the first four passes; over the west SRAMs 196 after the fourth (4,924 in make top at 3354a5e)
+     - 120,577, 32,514, 29,399 and 8,085 after the first four passes, 1,801 after the ninth, 1,570 after the tenth (island 966, east of it 528, west SRAMs 76); over the west SRAMs 196 after the fourth (4,924 in make top at 3354a5e); stopped with the session
      - 59% utilization
      - top_route_capacity
    * - extraction of the second route pass's snapshots of that route and of make top at 3354a5e (scripts/clock_arrivals.tcl)

@@ -136,7 +136,17 @@ Pass        estimate x 1.3,   make build of     Time
 1           32,514            31,563            43 min 17 s
 2           29,399            29,156            21 min 54 s
 3           8,085             10,813            19 min 45 s
+4           4,603             \-                10 min 40 s
+5           3,166             \-                8 min 30 s
+6           2,556             \-                8 min 1 s
+7           2,060             \-                8 min 56 s
+8           1,801             \-                12 min 42 s
+9           1,570             \-                12 min 6 s
 ==========  ================  ================  ==========
+
+The make build's route was stopped after its fourth pass; the earlier
+tree's route of the same floorplan (``8c5f6c9``, ``runs/top_backend.rst``)
+stood at 6,876, 5,774, 5,339, 4,831 and 4,637 after passes 4 to 8.
 
 Peak memory was 40.2 GB. The first pass is half as bad again. Of the violations that its report
 lists (58,864; the router writes at most 10,000 of a kind), those over the
@@ -158,7 +168,19 @@ keep-out and shorts on M2 to M4, and 673 east of it (195), of which 523 on
 M6 over the east SRAMs. The earlier tree's route brought its island from
 about 5,700 to under 700 between its fourth and ninth passes.
 
-The layout after that pass, from its snapshot by ``picture.tcl``, is
+After the ninth pass (the router's pass 8) the 1,801 left are 1,157 in
+the island (M2 455, M4 307, M3 269), 94 over the west SRAMs and 550 east of
+the island, 434 of them on M6, most over ``u_sram_wgt`` (x 500 to 540 um,
+y 160 to 180 um), which the weight SRAM's own write bus from the decoder
+and the east group's buses to the island cross. The island fell from 7,204
+after the fourth pass to 1,865 after the seventh and 1,157 after the
+ninth (about 20% a pass at the end), the violations east of it from 573
+to 550 over the last two. After the tenth pass 1,570 were left: 966 in
+the island, 76 over the west SRAMs and 528 east of the island. The route
+was stopped there with the session; its snapshots stay in the by-hand
+build folder.
+
+The layout after the fourth pass, from its snapshot by ``picture.tcl``, is
 ``runs/top_route_603dc1c_pass3.png`` (reduced to 1,000 pixels).
 
 In the global route's database of this build, the squares of 20 um in

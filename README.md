@@ -65,9 +65,11 @@ of M6 over the SRAMs free, which took a third of the M6 traffic off the
 west SRAMs. Rerouted by hand from the make build's scan database with
 these stages (`603dc1c`), the route stood at 120,577, 32,514, 29,399 and
 8,085 violations after its first four passes (make build: 79,893, 31,563,
-29,156 and 10,813), and the violations over the west SRAMs, where the
-earlier route stalled, fell from 4,924 to 196 after the fourth pass;
-nearly all that is left is the window builder's cluster in the island.
+29,156 and 10,813), and at 1,801 after its ninth (the earlier tree's
+route: 4,637) and 1,570 after its tenth. Over the west SRAMs, where the
+earlier route stalled, 76 are left; the window builder's cluster in the
+island holds 966, and 528 stand east of the island, most on M6 over the
+weight SRAM. The route was stopped there with the session.
 
 ![routed top, ninth pass](runs/top_route_pass8.png)
 
@@ -121,11 +123,13 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   ended at 4,637 violations, most of them M6 shorts over `u_sram_l2_2`,
   where the west SRAM group's buses cross the SRAMs on their only
   horizontal layer. With part of M6 over the SRAMs kept free in the global
-  route, that region held 196 of 8,085 violations after the fourth pass
-  (4,924 of 10,813 before); the window builder's cluster in the island
-  holds nearly all the rest (7,204), and the route on the current stages was stopped
-  with the session after its passes listed above. Passes take 13 to 43
-  minutes at twelve threads. A route can go on from a saved pass
+  route, that region held 76 of 1,570 violations after the tenth pass;
+  the window builder's cluster in the island holds 966, falling by about
+  20% a pass, and 528 stand east of the island, most on M6 over
+  `u_sram_wgt`, which the decoder's weight write bus and the east group's
+  buses cross, falling by 4% over the last passes. The route on the
+  current stages was stopped with the session after its tenth pass.
+  Passes take 8 to 43 minutes at twelve threads. A route can go on from a saved pass
   (`ROUTE_FROM`, with `ROUTE_ROUNDS` for rounds of repair passes).
   Changes left for the cluster reach the placement or the RTL (where each
   tile's 64 bits of the window are selected); none has been tried.
