@@ -380,7 +380,10 @@ rails through via stacks. M9 has 1.6 um straps at a 21.6 um pitch, which are
 also the supply pins. M8 has 0.544 um straps, the widest whose stacks leave
 M6 pads that the deck allows, at the pitch near 7.2 um that divides the
 distance between the two tile rows' supply pin centres (7.272 um), VDD a
-quarter pitch below each centre and VSS a quarter pitch above it.
+quarter pitch below each centre and VSS a quarter pitch above it. The
+stacks from the spine's M5 straps up to M8, in the spine and over the
+SRAMs, have two cut rows with their M6 and M7 pads on the routing grid, so
+that each takes three M6 tracks; the tiles' stacks have full arrays.
 
 Budgets
 -------

@@ -529,3 +529,23 @@ give the causes and fixes.
      - 4,990 router violations
      - 1,402 of them on M6 over the west SRAMs' upper halves; 2 h 35 min, 40.3 GB peak
      - top_mesh
+   * - that route going on from pass 6 in rounds (make top at c71a47f, ROUTE_STRIP_PINS for two DRT-1231 pins, stopped after three round passes)
+     - top
+     - detailed route, round 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,052 router violations
+     - 1,373 of them on M6 over the west SRAMs, unmoved; 288 of those against the supply stacks' M6 pads
+     - top_mesh
+   * - drop trial, spine and SRAM stacks with two cut rows on the grid (by hand, placement of c71a47f's build)
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst tile 1.19% VDD, 1.13% VSS (unchanged); worst SRAM 0.51%, cell 0.57% (0.33%, 0.40% with full arrays)
+     - top_mesh

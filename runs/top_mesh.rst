@@ -88,6 +88,52 @@ CONVEXCORNER ... SPACING 0.02``), so the router had it and left these; why
 has not been traced. The M2 markers were not read. Nothing has been changed
 for either.
 
+Traced further in the next session, on the route database of that run
+(the route after 33 more passes, before the ECO) with OpenROAD's database
+readers and the router's own check, by hand:
+
+- The marker at (306.31, 105.78) um lies between nets ``_29777_`` and
+  ``_28858_`` of the route database itself, so the router made it: one net's
+  M3 comes up its track to a V2 at (306.333, 105.759) um, the other's M3
+  leaves a V2 at (306.297, 105.795) um upward on the neighbouring track.
+  The two vias stand on diagonally neighbouring points of the M2 and M3
+  track grids (36 nm apart both ways), and the kit's VIA23 has an 18 x 28 nm
+  M3 pad, so the pads are 18 nm apart in x and 8 nm in y with no parallel
+  run between the wires. ``_29777_`` is a 71 um staircase on M2 and M3 with
+  a V2 at nearly every step; such long nets on the lower layers in the
+  island make this pattern common at the top.
+- The router's check (``drt::check_drc``) on that database over the box
+  301 to 311 um by 100 to 110 um reports one corner spacing marker (on M2)
+  and none on M3; the deck found 131 M3.S.6 and 21 M2.S.6 markers in the same
+  box. So the router does not count this pattern as a violation, which is
+  why its route ends without them; the reason inside the router was not
+  found (its corner check, read in the OpenROAD source, looks as if it
+  should catch a gap of 18 by 8 nm).
+- The tile's last sign-off run found none in 36 of its 54 windows. A
+  by-hand scan of the tile's database counts 7,278 diagonal M3 pairs under
+  20 nm, but the deck leaves out corners next to a parallel run of
+  neighbouring tracks, which the tile's short M2 and M3 wires mostly have.
+
+No fix has been made. A next route could keep long nets off M2 and M3 in
+the global route, or an ECO step could lengthen one pad of each pair into
+a parallel run; neither has been tried.
+
+The missing GDS shapes, one of nine read
+----------------------------------------
+
+The first of the sign-off run's nine database shapes missing from the GDS
+(M2 at 276.456, 80.415 um, net ``net62573``): in the database the net has
+an M2 wire from x 276.093 to 276.450 um, which with its end extension ends
+at 276.459 um, and a separate segment from 276.450 to 276.453 um whose last
+point has no extension (drawn from 276.441 to 276.453 um). The route
+database holds them as two paths. The ECO's database, whose wires the
+extraction had rewritten (next section), holds them as one path, ``( 276093 * )
+VIA23 ( 276450 * ) ( 276453 * 0 )`` in its DEF, and KLayout's DEF reader
+draws that path to its last point, 276.453 um, so the wire's last 6 nm are
+lost in the GDS. The ECO no longer writes the rewritten wires, so these
+shapes should not recur; the other eight were not read, and the next
+sign-off run's drc check is the test.
+
 The ECO's extraction dropped the router's patches
 -------------------------------------------------
 
@@ -182,9 +228,110 @@ held the same counts after passes 4 and 5. The earlier route's hot spot
 over the weight SRAM in the east group (274 and 183 M6 markers in its two
 20 um bins after pass 4) is gone. In the new floorplan the west SRAM next
 to the island faces it alone, so the pair behind it (``u_sram_l2_2`` and
-``u_sram_l2_1``) faces a channel two SRAMs from the island; the earlier
-floorplan paired the group's SRAMs from the island outward. A by-hand probe of this
+``u_sram_l2_1``) faces a channel two SRAMs from the island. (The next
+session found that the west group stands as in the earlier floorplan: with
+five SRAMs the earlier rule also left the one next to the island alone, so
+only the east group changed; see "The route going on, and the west SRAMs"
+below.) A by-hand probe of this
 build's global route counts 673 nets with M6 guides across x = 170 um over
 the SRAM row and 693 across x = 210 um. Whether the rounds clear these
 markers, as they did not clear the weight SRAM's (``runs/top_eco.rst``), is
 the next run's question; nothing has been changed for them.
+
+The route going on, and the west SRAMs
+--------------------------------------
+
+The next session ran ``make top`` on the same inputs. The route stage read
+its snapshot of pass 6 and went on in rounds, its first resumption under
+make. The router's incremental pass stopped twice with DRT-1231 (a pin
+without an access point), each time on a scan-enable pin of the window
+builder (``current_field[1295]_reg/SE`` after 2 minutes,
+``current_field[159]_reg/SE`` after 17 minutes), as it had once on the
+earlier route; ``ROUTE_STRIP_PINS`` named both, and the third try passed.
+Figures of that run (12 threads):
+
+=======================  ==========  =========  =================  ===========
+Pass                     Violations  Seconds    M6 over the west   x 240 to
+                                                SRAMs' upper        360, y 70
+                                                halves              to 130 um
+=======================  ==========  =========  =================  ===========
+6 (the snapshot)         4,990       \-         1,402              \-
+incremental              5,141       1,270      1,402              3,307
+round 1, offset 0        4,705       2,429      1,393              3,006
+round 1, offset -1       4,275       817        1,372              2,619
+round 1, offset -2       4,052       916        1,373              2,403
+=======================  ==========  =========  =================  ===========
+
+The markers in the island's lower west corner fell with each pass, as the
+earlier route's did in the same place (1,661 of its 2,556 after pass 6).
+Those over the west SRAMs did not move, and the run was stopped in its
+fourth round pass; the route stage deletes its snapshots once its inputs
+change, which the next make run did.
+
+What the west SRAMs' markers are, read from the route's reports and the
+global route's database with OpenROAD's database readers, by hand:
+
+- The west group stands as on the earlier floorplan of ``603dc1c``'s
+  route (``in`` MY, ``u_sram_l2_0`` R0, ``u_sram_l2_1`` MY, ``u_sram_l2_2``
+  R0, ``u_sram_l2_3`` MY): with five SRAMs the earlier rule also left the
+  one next to the island alone. Yet that route had 133 and 98 M6 markers
+  over the west group after passes 4 and 6, where this one has 1,446 and
+  1,402. Between the two builds the floorplan changed only in the east
+  group, and the mesh changed (``c71a47f``).
+- 288 of the 1,373 markers after the last pass are between signal wires
+  and VDD or VSS: 3 nm shorts and spacing markers at the same heights, 5.4
+  um apart along x, that is at every M5 strap, at the edges of the
+  stacks' M6 pads under the M8 straps (against 75 supply markers on M6 over the whole die after pass 6
+  of the earlier route). They are the M6 pads of the stacks from the M5
+  straps up to M8: with full cut arrays (seven rows at 78 nm) each pad is
+  500 or 522 nm tall, enclosing the cut array, with edges off the M6 track
+  grid (tracks at 16 + 64k nm), so each pair of M8 straps takes 9 to 10 of
+  the M6 tracks under it at every M5 strap. With the new mesh there are
+  three times as many such stacks, though the same share of M6 lies under
+  M8 straps.
+- The 464 signal nets in those markers: 168 reach the write data pins
+  (``wd_in``) of ``u_sram_l2_1`` and ``u_sram_l2_2`` in their shared
+  channel, 254 join cells only, and 372 of the 464 have two pins. Their
+  drivers are buffers in the spine rows above the SRAM row (x 180 to 240
+  um) and cells in the channel (x 140 to 160 um); the decoder's weight
+  write data (``u_decoder.wmem_data``) are driven from that channel (x 144
+  to 148 um) toward the weight SRAM. The SRAM's write data pins lie in its
+  upper half (y 39.7 to 76.5 um of 84 um in the kit's LEF), which is where
+  the markers stand.
+
+Stacks with two cut rows on the grid
+------------------------------------
+
+``add_pdn_connect`` takes ``-max_rows`` (cut rows of each array) and
+``-ongrid`` (layers of a stack whose pads are put on the routing grid). By-hand
+trials of ``top_pdn.tcl`` with those options on the spine's and the
+SRAMs' stacks from M5 to M8 (the tiles' stacks unchanged), on the pins
+database and the placement of ``c71a47f``'s build:
+
+=================================  ==============  ===============  ===============
+Stacks M5 to M8 (spine, SRAMs)     M6 pads over    Drop, worst      Drop, worst
+                                   u_sram_l2_2     SRAM / cell      tile (VDD,
+                                                   (VDD)            VSS)
+=================================  ==============  ===============  ===============
+full arrays (as built)             264, 500 and    0.33% / 0.30%    1.19%, 1.13%
+                                   522 nm, off                      
+                                   grid
+two rows                           288, 110 and    not run          not run
+                                   132 nm, off
+                                   grid
+two rows, M6 and M7 on the grid    288, 110 and    0.51% / 0.46%    1.19%, 1.13%
+                                   118 nm, 3                        
+                                   tracks each
+=================================  ==============  ===============  ===============
+
+On VSS the worst SRAM and cell moved from 0.33% and 0.40% to 0.51% and
+0.57%. The drop trial is the earlier sessions' by-hand analysis
+(``analyze_power_grid`` with the sign-off run's tile and SRAM power and the
+cells' 52 mW spread by area), not the sign-off check. The number of stacks
+is the same (10,020). ``top_pdn.tcl`` now builds the spine's and the SRAMs'
+stacks from M5 to M8 with two rows and M6 and M7 on the grid. The floorplan's
+track estimate still counts the full height of the M8 straps as lost on
+M6, so the die is unchanged.
+
+``make top`` then ran again from the power grid stage on.
+

@@ -73,7 +73,17 @@ add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $strap_layer]
 
 # The default via arrays break the deck's cut spacing on V6 and V8, so the stacks to the mesh and the
 # mesh vias get the pitches that pass.
-add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078
+# The stacks from the M5 straps up to M8 in the spine and over the SRAMs keep two cut rows, with their M6
+# and M7 pads on the routing grid; the tiles' stacks, which carry their current, keep full arrays. With
+# full arrays (seven rows) each stack left M6 pads 500 to 522 nm tall off the M6 track grid, so each pair
+# of M8 straps took 9 to 10 of the M6 tracks under it at every M5 strap. Over the SRAMs M6 is the only
+# horizontal layer, and the route of c71a47f's stages kept 1,373 M6 markers there after ten passes, 288 of
+# them between signal wires and those pads. Two rows on the grid leave pads of 110 and 118 nm, 3 tracks
+# each. A by-hand drop trial on that build's placement gave the worst SRAM 0.51% and the worst cell 0.57%
+# (0.33% and 0.40% with full arrays), the tiles unchanged at 1.19% (runs/top_mesh.rst).
+set mesh_stack_rows 2
+add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
+    -ongrid {M6 M7}
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch 0.114
 
 # tiles: their own M5 supply pins, reached from the mesh
@@ -83,7 +93,8 @@ add_pdn_connect -grid tiles -layers [list $strap_layer $mesh_lower] -cut_pitch 0
 # SRAMs: their M4 supply pins, crossed by the spine straps
 define_pdn_grid -name srams -macro -cells $macros -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
-add_pdn_connect -grid srams -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078
+add_pdn_connect -grid srams -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
+    -ongrid {M6 M7}
 
 pdngen
 global_connect
