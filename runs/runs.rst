@@ -549,3 +549,33 @@ give the causes and fixes.
      - \-
      - worst tile 1.19% VDD, 1.13% VSS (unchanged); worst SRAM 0.51%, cell 0.57% (0.33%, 0.40% with full arrays)
      - top_mesh
+   * - make top at f63215b (two-row stacks on the grid), global route before repair
+     - top
+     - global route, before repair
+     - -74.9
+     - -16,748
+     - -8.8
+     - 0
+     - \-
+     - wire length 2,899,238 um; 43 min 22 s; clock tree -19.8 ps, TNS -426 ps, hold -4.9 ps
+     - top_mesh
+   * - its repair (make top at f63215b)
+     - top
+     - global route
+     - +15.3
+     - 0
+     - +8.0
+     - 0
+     - \-
+     - 2,174 slew buffers, 262 hold buffers
+     - top_mesh
+   * - its detailed route, first pass (make top at f63215b, stopped)
+     - top
+     - detailed route, pass 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 97,272 router violations
+     - 32 min, 12 threads
+     - top_mesh

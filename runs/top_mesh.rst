@@ -333,5 +333,47 @@ stacks from M5 to M8 with two rows and M6 and M7 on the grid. The floorplan's
 track estimate still counts the full height of the M8 straps as lost on
 M6, so the die is unchanged.
 
-``make top`` then ran again from the power grid stage on.
+make top with the two-row stacks
+--------------------------------
 
+``make top`` at ``f63215b`` ran again from the power grid stage (the
+stamps of synthesis, floorplan and pins matched). The stacks over
+``u_sram_l2_2`` came out as in the trial (288 M6 pads of 110 and 118 nm);
+the clock tree and the global route's repair gave the same slack as the
+build of ``c71a47f``:
+
+=====================================  ===================  ===================
+Figure                                 ``f63215b``          ``c71a47f``
+=====================================  ===================  ===================
+clock tree, after its repair           -19.8 ps, TNS        -19.8 ps, TNS
+                                       -426 ps, hold        -426 ps, hold
+                                       -4.9 ps              -4.9 ps
+global route                           no overflow,         no overflow,
+                                       43 min 22 s          42 min 29 s
+global route, before its repair        -74.9 ps, TNS        -64.9 ps, TNS
+                                       -16.7 ns, hold       -19.9 ns, hold
+                                       -8.8 ps              -5.6 ps
+wire length of the global route        2,899,238 um         2,944,988 um
+global route's repair                  +15.3 ps, TNS 0,     +15.1 ps, TNS 0,
+                                       hold +8.0 ps; 2,174  hold +8.0 ps; 2,503
+                                       slew and 262 hold    slew and 261 hold
+                                       buffers              buffers
+=====================================  ===================  ===================
+
+Stage times: placement 531 s, clock tree 1,366 s, global route's repair
+2,057 s. ``scripts/spine_cut.tcl`` (by hand) counts nets with M6 guides
+over the SRAM row: 753, 771 and 617 across x = 170, 210 and 540 um before
+the repair (``6_0_groute.odb``), 1,059, 1,003 and 673 after it
+(``6_1_groute.odb``); which database the figures 673 and 693 of the build of
+``c71a47f`` (above) came from was not recorded, so the two builds are not
+compared here. The congestion map of this global route is
+``runs/top_congestion_f63215b.png``.
+
+The detailed route (12 threads) wrote its first pass's snapshot after 32
+minutes at 97,272 violations (113,552 after the first pass of ``c71a47f``'s
+route, 120,577 of ``603dc1c``'s) and was stopped in its second pass to end
+the session; make goes on from ``drt_iter0.odb`` when it runs the stage
+again on the same inputs. The first pass's report holds too few markers to
+judge the west SRAMs (the router writes at most 10,000 of a kind); the
+passes after 4, where the earlier routes' hot spots had settled, are the
+test.

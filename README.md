@@ -78,11 +78,29 @@ threads), 1,402 of them on M6 over the upper halves of the west group's
 SRAMs; it was stopped there and goes on from its snapshot in rounds when
 make runs it again (`runs/top_mesh.rst`).
 
+Resumed under make, that route passed its incremental pass after two
+scan-enable pins without access points were named in `ROUTE_STRIP_PINS`,
+and fell to 4,052 violations in three round passes, but its 1,373 M6
+markers over the west SRAMs did not move (the earlier mesh's route had 98
+there, on the same west floorplan). 288 of them lay against the M6 pads of
+the supply stacks from the M5 straps to M8: full cut arrays made pads 500
+to 522 nm tall off the M6 track grid, three times as many as with the old
+mesh. The spine's and the SRAMs' stacks now have two cut rows with their M6
+and M7 pads on the grid (`f63215b`; 3 M6 tracks a stack instead of 9 to
+10; by-hand drop trial: tiles unchanged, worst SRAM 0.51%, worst cell
+0.57%). `make top` at `f63215b` rebuilt the top from the power grid: clock
+tree as before (-19.8 ps, TNS -426 ps, hold -4.9 ps), global route without
+overflow in 43 min 22 s (-74.9 ps, TNS -16.7 ns, hold -8.8 ps before repair;
+2,899,238 um), after repair +15.3 ps, TNS 0, hold +8.0 ps; its detailed
+route stood at 97,272 violations after its first pass (113,552 on the
+build of `c71a47f`), was stopped there to end the session, and goes on
+from that snapshot when make runs it again.
+
 ![routed top after 33 more passes and the ECO's Vt swaps](runs/top_route_c5_eco.png)
 
 Figures come from the runs named beside them (records in `runs/`): the
 tile's from the make build of `ea16829` unless marked, the top's from the runs of commits
-`39b5e99`, `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`, `ea16829` and `c71a47f` as marked, the bench's
+`39b5e99`, `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`, `ea16829`, `c71a47f` and `f63215b` as marked, the bench's
 from `675c621`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -102,6 +120,7 @@ timing views and the SRAMs' typical-only view.
 | top detailed route | no violation | 305 router violations after 33 passes more than the tenth of `603dc1c`'s route, 236 of them on M6 over the weight SRAM, whose floorplan is changed since (`9ba99f4`, not yet routed) | `top_route.tcl` of `f96a6d1` by hand, `runs/top_eco.rst` |
 | top timing after the route | setup and hold met at every corner | extracted: setup -115.5 ps, TNS -18.8 ns, hold -22.2 ps at FF, 431 pins over the slew limit; after the ECO's Vt swaps setup +4.7 ps, TNS 0, hold +11.9 ps at SS and -15.3 ps at FF, 359 pins over the slew limit (the ECO's own two-corner session) | `top_eco.tcl` of `ea16829` by hand, `runs/top_eco.rst` |
 | top global route, new floorplan | no overflow, timing nearly met | none in 42 min 54 s; before repair WNS -67.1 ps, after it +15.1 ps, TNS 0, hold +8.0 ps (route estimate); 647 M6 guides across the weight SRAM against 902 | `make top-groute` at `ea16829`, `runs/top_eco.rst` |
+| top global route, two-row stacks | no overflow, timing nearly met | none in 43 min 22 s; before repair WNS -74.9 ps, TNS -16.7 ns, hold -8.8 ps; after it +15.3 ps, TNS 0, hold +8.0 ps (route estimate); 753 and 771 nets with M6 guides over the SRAM row across x = 170 and 210 um before repair (congestion map `runs/top_congestion_f63215b.png`) | `make top` at `f63215b`, `runs/top_mesh.rst` |
 | layer-two segment time | 216 cycles | 216 (`FIGURE row_cycles`) | bench `test=workload` |
 | plane interval, 16 tiles | 6,180 cycles (specification) | 6,180 (`FIGURE plane_cycles`) | bench `test=workload` |
 | latency, last tap to east port | at most 22 cycles | 19 worst (18/18/19/19 by beat), 21 with two spine stages | `make latency` |
@@ -132,11 +151,16 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
 - The top's detailed route on the new floorplan and mesh. The by-hand
   route of the paired east group stalled at 305 violations, 236 of them on
   M6 over the weight SRAM. On the floorplan that turns that SRAM toward
-  the island, make's route (`c71a47f`) has no hot spot there but has one
-  over the west group's SRAMs (1,402 of 4,990 after seven passes, the same
-  counts after passes 4 and 5). `make top` goes on from the snapshot of
-  pass 6 (its first resumption under make), then ECO, finish and GDS.
-  Passes take 12 to 40 minutes at twelve threads and up to 40 GB.
+  the island, make's route (`c71a47f`) has no hot spot there but had one
+  over the west group's SRAMs that its round passes did not move (1,373 of
+  4,052). The supply stacks' M6 pads are smaller and on the grid since
+  `f63215b`, whose make route has begun; whether the west SRAMs' markers
+  clear is that route's question. `make top` goes on from its snapshots
+  (in rounds after the router's schedule), then ECO, finish and GDS.
+  Resuming, the router's incremental pass can stop on a pin without
+  access point (DRT-1231, twice on the last resumption); `ROUTE_STRIP_PINS`
+  names such pins. Passes take 12 to 40 minutes at twelve threads and up
+  to 42 GB.
 - The ECO's second part (slew buffers and delay cells, and their route)
   has run only up to its edits. Its extraction had dropped the router's
   patches from the database that it then wrote or routed (a trial of its
@@ -147,10 +171,16 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   endpoints and 265 pins over the slew limit at SS.
 - DRC on the routed top beyond the router's own violations: in the
   sampled windows of the last run, 8,887 M3 and 1,614 M2 corner-to-corner
-  spacing markers, spread over the windows (three M3 markers read: the
-  pads of diagonally placed V2 vias on neighbouring M3 tracks, 19.7 nm
-  apart, although the kit's LEF states the 20 nm rule), and 9 database
-  shapes missing from the GDS, not traced (`runs/top_mesh.rst`). The 736
+  spacing markers, spread over the windows: the pads of V2 vias on
+  diagonally neighbouring track points whose wires leave in opposite
+  directions, 18 by 8 nm apart, made by the router itself; its own check
+  (`drt::check_drc`) over a 10 um box reports none of the 131 M3 markers
+  that the deck found there, so the router does not avoid them. No fix
+  yet (keeping long nets off M2 and M3, or an ECO step that lengthens one
+  pad of each pair, are untried). Of the 9 database shapes missing from
+  the GDS, the one read is a wire end lost where the ECO's extraction had
+  rewritten the wires, which it no longer does; the other eight were not
+  read (`runs/top_mesh.rst`). The 736
   M6 maximum-width markers of that run came from the stacks under the
   1.6 um M8 straps; the mesh now has 0.544 um M8 straps (`c71a47f`), not
   yet judged by the deck.
