@@ -256,8 +256,10 @@ The routing, levels, goals and record checks had not ended when this
 record was written (the routing check took 27 minutes of the earlier
 run); their verdicts are not given here.
 
-Pending rows now stand for slack, electrical, drc, lvs and ir with these
-figures. The clocks check passed all ten of its items (the built tree, its edges
+Pending rows stand for the failing items of slack (``hold/func/FF`` and
+``hold/func/TT``) and electrical (``slew/*/SS``, ``slew/*/TT`` and
+``slew/*/FF``, since the figures above are per corner), and for drc, lvs and
+ir, with these figures. The clocks check passed all ten of its items (the built tree, its edges
 and the port registers near the mean arrival), where the earlier tree's
 run had failed on 108 of 232 port registers beyond the bound and 15 clock
 pins over the slew limit. The two misses
