@@ -53,8 +53,8 @@ findings D1 to D4.
    * - R8
      - moderate
      - Weights for the next brick arrive while layer two reads the weight SRAM every cycle.
-     - Configuration and weights between bricks wait at the header  B until every opened brick has made its last weight read.
-     - ench run ``weights_next_brick``.
+     - Configuration and weights between bricks wait at the header until every opened brick has made its last weight read.
+     - Bench run ``weights_next_brick``.
    * - R9
      - moderate
      - A residual row starts at an odd voxel of the dense raster (22y + 69), so one read gives wrong residuals.

@@ -97,13 +97,19 @@ Bits     Field
 31:16    layer-two segments: layer-two segments completed
 15:8     packet errors, saturating at 255
 7:4      0
-3        busy: from the start of a brick's first step to the end of its last
+3        busy: from the first window load of a brick's first step to the last
+         tap of its last step (the brick's last result beats leave after it
+         falls)
 2        input open: a brick has received some but not all of its planes
 1        weights valid
 0        configuration valid
 =======  ===============================================================
 
-Both layer-two counters wrap and are cleared only by reset. The ratio of
+A reply is loaded into the east port register at the second edge after the
+edge that accepts its request, or at the first later edge without a result
+beat. Its fields show the state of one cycle, which follows every beat that
+was accepted before the request. Both layer-two counters wrap and are
+cleared only by reset. The ratio of
 their differences between two replies is the layer-two segment time, which
 is 216 cycles while layer two runs without a stall.
 
@@ -118,9 +124,9 @@ and edge ``m`` the first edge at which it is sampled high again.
 Signal                      Behaviour
 ==========================  ==================================================
 ``s_axis_tready``           low in every cycle after edge ``n``, until edge
-                            ``m + 1``; it can be high first in the cycle that
-                            follows edge ``m + 1``, so the first beat can be
-                            accepted at edge ``m + 2``
+                            ``m + 1``; it is high from the cycle that follows
+                            edge ``m + 1``, so the first beat can be accepted
+                            at edge ``m + 2``
 ``m_axis_tvalid``           low in every cycle after edge ``n + 1``, until the
                             first result or status beat after reset
 ==========================  ==================================================
@@ -135,7 +141,9 @@ engine.
 Packet errors
 -------------
 
-The decoder never stalls on a malformed input. Each case below adds one to
+Configuration, weights and status request headers are held as in section
+Shared resources whether or not the packet is well formed. Apart from that,
+the decoder never stalls on a malformed input. Each case below adds one to
 the packet error count, once for the packet however many beats are dropped
 after it, and is dropped as stated. The weights count as invalid from the
 moment a weights header is accepted until its last beat, and a plane packet
@@ -155,7 +163,8 @@ the last payload beat of a weights or plane         the packet is not used (as a
 packet without ``tlast``                            following beats are dropped through the next
                                                     ``tlast``
 a configuration or weights packet while a brick     dropped through its ``tlast``, not applied;
-is open for input                                   the open brick continues
+is open for input                                   the open brick continues, and the weights
+                                                    stay valid
 an input plane while the configuration or the       dropped through its ``tlast``, no brick is
 weights are not valid                               opened
 ==================================================  ============================================
@@ -171,8 +180,8 @@ Requests                                      Outcome
 status reply and result beat in one cycle     the result beat leaves; the reply waits for the
                                               first cycle without a result beat, so no result
                                               beat is ever delayed
-second status request while a reply waits     its header is held (``s_axis_tready`` low) until
-                                              the waiting reply has left
+second status request before the reply to     its header is held (``s_axis_tready`` low) until
+the first has left                            that reply has left
 configuration or weights between bricks       held at the header until every brick that has
 while a brick is still computing              been opened has made its last weight read; then
                                               accepted, and used from the next brick on

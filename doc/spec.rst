@@ -133,7 +133,10 @@ tap of the next. With every input plane present in time, a full step takes
 ``700 + 4536 + 864 + 24 + 24 + 32 = 6180`` cycles with 16 tiles, and output
 planes leave 6,180 cycles apart. This interval is the figure
 ``plane_cycles`` of the sustained workload. A step waits before layer one
-until input plane ``s + 4`` is in the ring.
+until input plane ``s + 4`` is in the ring. A step that waits for its plane
+ends its wait at the fourth edge after the edge that accepts the plane's last
+beat, or later while ring reads keep the plane's last word in the stream
+buffer.
 
 Memories
 --------
@@ -177,13 +180,13 @@ Weight memory
   Word ``q`` (0 to 13) of layer one holds run slots ``2q`` (bits 127:0) and
   ``2q + 1`` (bits 255:128), slot ``r * 7 + c`` for run ``r`` and cycle ``c``.
   In a slot, weight ``w1[4r + l][4c + j]`` of lane ``l`` and tap slot ``j`` is
-  at bits ``32 l + 8 j + 7 : 32 l + 8 j``, and zero for tap 27. Word
+  at bits ``32 l + 8 j + 7 : 32 l + 8 j``, and ignored for tap 27. Word
   ``14 + 54 r + c`` of layer two holds ``w2[4r + l][8g + m][k]`` at bits
   ``8 (8 l + m) + 7 : 8 (8 l + m)`` for the tap ``k`` and group ``g`` of
   cycle ``c``. Word ``230 + c / 4`` of layer three holds, in its quarter
   ``c mod 4`` (bits ``64 (c mod 4) + 63 : 64 (c mod 4)``), ``w3[8g + m][k]``
   at bits ``8m + 7 : 8m`` of the quarter. Unused quarters of word 243 are
-  zero.
+  ignored.
 
 Input ring users
   The input ring has three users, in this order of priority: the layer-one
