@@ -38,7 +38,8 @@
       "+test=status_results",
       "+test=reset_min",
       "+test=stalls",
-      "+test=layer_edges"
+      "+test=layer_edges",
+      "+test=header_holds"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,6 +40,7 @@ class Stimulus:
     def __init__(self):
         self.items = [("reset", RESET_CYCLES)]
         self.lost = {}
+        self.expected_marks = None
 
     def beat(self, last, data, stored=None):
         if stored is None:
@@ -225,6 +226,16 @@ def memory_view(items):
 
 
 def expected_outputs(stimulus):
+    if stimulus.expected_marks is not None:
+        port = HoldPort()
+        outputs = port.run(stimulus.items)
+        marks = {}
+        for notes in port.notes:
+            for mark in notes:
+                marks[mark] = marks.get(mark, 0) + 1
+        if marks != stimulus.expected_marks:
+            raise ValueError(f"marks {marks}, expected {stimulus.expected_marks}")
+        return outputs, port
     port = TestModePort(stimulus.lost)
     outputs = port.run(memory_view(stimulus.items))
     if any(item[0] == "test" for item in stimulus.items):
@@ -463,6 +474,139 @@ def case_layer_edges():
     return stimulus, "extreme voxels, weights and shifts in two bricks of depth 1", []
 
 
+# holds at the header
+
+# A ring or weights hold is marked for the bench only where the model holds
+# the header this much longer than the bench's bound needs, so that no mark
+# rests on the fine detail of the schedule estimate.
+HOLD_MARGIN = 100
+
+# The model takes a held configuration or weights header one cycle after the
+# brick's last tap. The last weight read is reported 3 cycles after that tap,
+# and the port takes the header a few cycles later, so a request right behind
+# it is answered up to this many cycles after the model's estimate.
+HOLD_SPREAD = 10
+
+
+class HoldPort(model.Port):
+    def __init__(self):
+        super().__init__()
+        self.notes = []
+        self.plane_notes = {}
+        self.reply_leaves = -1
+        self.hold_ended = None
+
+    def acceptance(self, last, data, time):
+        notes = []
+        self.notes.append(notes)
+        accepted = super().acceptance(last, data, time)
+        kind = (data >> 44) & 0xf
+        request = self.state == "header" and data >> 48 == model.SYNC_CODE and kind == model.TYPE_STATUS and last
+        if request and self.reply_leaves >= time:
+            accepted = max(accepted, self.reply_leaves + 1)
+            notes.append("hold reply")
+        elif accepted - time > HOLD_MARGIN and kind == model.TYPE_PLANE:
+            self.mark_ring_hold(notes, time)
+        elif accepted - time > HOLD_MARGIN:
+            self.mark_weights_hold(notes, time)
+        if accepted > time:
+            self.hold_ended = accepted
+        return accepted
+
+    def mark_ring_hold(self, notes, time):
+        # The bench bounds this hold by the first step of the held plane's own
+        # brick, which starts only once plane 2 is in the ring.
+        brick, plane = self.accepted[-model.RING_SLOTS]
+        if plane != 0 or self.open_brick is not brick:
+            return
+        anchor, arrival = self.plane_notes[(brick.number, 2)]
+        if time + HOLD_MARGIN < arrival + model.LAYER_ONE_PLANE:
+            self.notes[anchor].append("anchor")
+            notes.append("hold ring")
+
+    def mark_weights_hold(self, notes, time):
+        pending = [brick for brick in self.bricks if brick.complete and brick.last_weight_read() > time]
+        if len(pending) != 1:
+            raise ValueError(f"weights hold at {time} behind {len(pending)} bricks")
+        brick = pending[0]
+        last_result = brick.row_time(brick.depth - 1, model.OUTPUT_WIDTH - 1) + 3
+        self.add(last_result + 0.25, ("release",))
+        notes.append("hold weights")
+
+    def plane_done(self, time):
+        super().plane_done(time)
+        brick, plane = self.accepted[-1]
+        self.plane_notes[(brick.number, plane)] = (len(self.notes) - 1, time)
+
+    # A reply waits for the first cycle without a result beat.
+    def status(self, time):
+        super().status(time)
+        segment, _, sequence, item = self.entries.pop()
+        window = self.status_checks.pop()[1]
+        results = {entry[1] for entry in self.entries if entry[0] == segment and entry[3][0] == "result"}
+        reply = time + model.REPLY_LATENCY
+        while reply in results:
+            reply += 1
+        synced = self.synced_at is not None and time - self.synced_at < model.SYNC_WINDOW
+        if reply > time + model.REPLY_LATENCY:
+            if not synced:
+                raise ValueError(f"reply at {reply} behind result beats whose time is not certain")
+            window = None
+        elif self.hold_ended is not None and time - self.hold_ended <= 2:
+            window = (reply, reply + HOLD_SPREAD)
+        if window is not None:
+            self.status_checks.append((segment, window))
+        self.entries.append((segment, reply, sequence, item))
+        self.reply_leaves = reply
+        self.notes[-1].append("request")
+
+
+def case_header_holds():
+    rng = np.random.default_rng(1011)
+    first_weights = random_weights(rng)
+    next_weights = random_weights(rng)
+    volumes = [smooth_volume(rng, 7) for _ in range(4)]
+    first_shifts = choose_shifts(volumes[0], first_weights)
+    second_shifts = choose_shifts(volumes[1], first_weights)
+    next_shifts = choose_shifts(volumes[2], next_weights)
+    stimulus = Stimulus()
+    stimulus.expected_marks = {"hold ring": 4, "hold weights": 4, "hold reply": 1, "request": 6, "anchor": 4}
+
+    # plane 6 on a full ring, then a configuration and a request behind it
+    stimulus.config(1, first_shifts)
+    stimulus.weights(model.weight_words(*first_weights))
+    stimulus.brick(volumes[0])
+    stimulus.config(1, second_shifts)
+    stimulus.status(settle=0)
+
+    # weights for the next brick
+    stimulus.brick(volumes[1])
+    stimulus.weights(model.weight_words(*next_weights))
+    stimulus.config(1, next_shifts)
+
+    # depth 0 configuration and a request behind it
+    stimulus.brick(volumes[2])
+    stimulus.config(0, first_shifts)
+    stimulus.status(settle=0)
+
+    # Two requests while the results leave. Rows are 54 cycles apart, so the
+    # first request is taken two edges before beat 0 of row 8 where tready is
+    # high at once, and up to three edges later elsewhere, and its reply waits
+    # behind that row in either case.
+    stimulus.brick(volumes[3])
+    stimulus.drain((3, 0, 7))
+    stimulus.wait(model.FEATURE_CYCLES - 6)
+    stimulus.status(settle=0)
+    stimulus.status(settle=0)
+
+    # weights header with tlast and a request behind it
+    stimulus.beat(1, model.header(model.TYPE_WEIGHTS))
+    stimulus.status(settle=0)
+    stimulus.settle()
+    note = "held headers at a full ring, between bricks and behind a waiting reply, with requests behind them"
+    return stimulus, note, []
+
+
 TOP_CASES = [
     ("workload", case_workload),
     ("reset_mid_packet", case_reset_mid_packet),
@@ -474,16 +618,20 @@ TOP_CASES = [
     ("reset_min", case_reset_min),
     ("stalls", case_stalls),
     ("layer_edges", case_layer_edges),
+    ("header_holds", case_header_holds),
 ]
 
 EDGE_EVENTS = ("relu", "saturate8", "saturate16", "residual_saturate", "tie")
 
 
-def stim_lines(items):
+def stim_lines(items, notes=None):
+    beats = 0
     for item in items:
         kind = item[0]
         if kind == "beat":
-            yield f"beat {item[1]} {item[2]:016x}"
+            marks = "".join(" " + mark for mark in notes[beats]) if notes else ""
+            beats += 1
+            yield f"beat {item[1]} {item[2]:016x}{marks}"
         elif kind == "drain":
             yield "drain"
         elif kind == "test":
@@ -677,7 +825,8 @@ def main():
         outputs, port = expected_outputs(stimulus)
         if name == "layer_edges":
             edge_stats = dict(port.stats)
-        stim_size = write(name + ".stim", note, stim_lines(stimulus.items))
+        notes = port.notes if stimulus.expected_marks is not None else None
+        stim_size = write(name + ".stim", note, stim_lines(stimulus.items, notes))
         exp_size = write(name + ".exp", note, exp_lines(outputs, figures))
         total += stim_size + exp_size
         print(f"{name:<22}{port.time:>10}{stim_size:>12}{exp_size:>12}")

@@ -16,14 +16,26 @@ module dne_top_tb;
   localparam int TAIL_CYCLES = 100;
   localparam int MAX_REPORTS = 8;
 
+  // Bounds of the holds at the header. The first step of a brick ends its
+  // wait at the fourth edge after plane 2's last beat is accepted, loads its
+  // first window in 28 slots and runs layer one before it releases plane 0.
+  // The weight memory takes the address of a brick's last tap 17 edges before
+  // the brick's last result beat is loaded with SPINE_STAGES = 1.
+  localparam int RING_RELEASE_LEAD = 4 + 28 + LAYER_ONE_CYCLES;
+  localparam int WEIGHT_READ_LEAD = 17;
+
   typedef enum {BEAT, IDLE, RESET, DRAIN, WAIT, TEST} stim_kind_t;
-  typedef enum {RESULT, STATUS, DRAIN_MARK, RESET_MARK, FIGURE_MARK} exp_kind_t;
+  typedef enum {RESULT, STATUS, DRAIN_MARK, RESET_MARK, FIGURE_MARK, RELEASE_MARK} exp_kind_t;
+  typedef enum {NO_HOLD, RING_HOLD, WEIGHTS_HOLD, REPLY_HOLD} hold_kind_t;
 
   typedef struct {
     stim_kind_t kind;
     bit         last;
     bit [63:0]  data;
     int         count;
+    hold_kind_t hold;
+    bit         request;
+    bit         anchor;
   } stim_item_t;
 
   typedef struct {
@@ -39,6 +51,11 @@ module dne_top_tb;
     bit        baseline;
     bit [63:0] data;
   } event_t;
+
+  typedef struct {
+    int accepted_at;
+    bit late;
+  } request_t;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -95,6 +112,19 @@ module dne_top_tb;
   event_t     plane_ends[$];
   event_t     replies[$];
 
+  // holds at the header and status requests
+  bit         track_replies = 1'b0;
+  request_t   requests[$];
+  int         reply_left = -1;
+  int         reply_request = -1;
+  int         last_result = -1;
+  int         anchor_edge = -1;
+  int         hold_index = -1;
+  int         hold_first = -1;
+  int         weights_ready[$];
+  int         releases_seen = 0;
+  int         release_marks = 0;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= MAX_REPORTS)
@@ -116,6 +146,20 @@ module dne_top_tb;
     return word.len() == 0 || word[0] == "#";
   endfunction
 
+  function automatic void split_words(input string line, output string words[$]);
+    int start = -1;
+    words.delete();
+    for (int i = 0; i <= line.len(); i++) begin
+      if (i == line.len() || line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (start >= 0)
+          words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
   // case files
   task automatic read_stim(input string path);
     int         file;
@@ -124,6 +168,8 @@ module dne_top_tb;
     stim_item_t item;
     int         last;
     int         fields;
+    int         mark;
+    string      marks[$];
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -134,13 +180,35 @@ module dne_top_tb;
     while ($fgets(line, file) > 0) begin
       if (skip_line(line))
         continue;
-      item = '{kind: IDLE, last: 1'b0, data: '0, count: 0};
+      item = '{kind: IDLE, last: 1'b0, data: '0, count: 0, hold: NO_HOLD, request: 1'b0, anchor: 1'b0};
       void'($sscanf(line, "%s", word));
       fields = 0;
       if (word == "beat") begin
         item.kind = BEAT;
         fields = $sscanf(line, "%s %d %h", word, last, item.data) == 3 && (last == 0 || last == 1);
         item.last = last[0];
+        split_words(line, marks);
+        mark = 3;
+        while (fields != 0 && mark < marks.size()) begin
+          if (marks[mark] == "request") begin
+            item.request = 1'b1;
+          end else if (marks[mark] == "anchor") begin
+            item.anchor = 1'b1;
+          end else if (marks[mark] == "hold" && mark + 1 < marks.size()) begin
+            mark++;
+            if (marks[mark] == "ring")
+              item.hold = RING_HOLD;
+            else if (marks[mark] == "weights")
+              item.hold = WEIGHTS_HOLD;
+            else if (marks[mark] == "reply")
+              item.hold = REPLY_HOLD;
+            else
+              fields = 0;
+          end else begin
+            fields = 0;
+          end
+          mark++;
+        end
       end else if (word == "idle" || word == "wait" || word == "reset") begin
         item.kind = word == "idle" ? IDLE : word == "wait" ? WAIT : RESET;
         fields = $sscanf(line, "%s %d", word, item.count) == 2 && item.count >= 0;
@@ -199,6 +267,10 @@ module dne_top_tb;
         item.kind = RESET_MARK;
         reset_marks.push_back(expected.size());
         fields = 1;
+      end else if (word == "release") begin
+        item.kind = RELEASE_MARK;
+        release_marks++;
+        fields = 1;
       end else if (word == "figure") begin
         item.kind = FIGURE_MARK;
         fields = $sscanf(line, "%s %s", word, name) == 2;
@@ -219,6 +291,14 @@ module dne_top_tb;
     int total = 0;
     foreach (stim[i])
       if (stim[i].kind == kind)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int count_holds(input hold_kind_t hold);
+    int total = 0;
+    foreach (stim[i])
+      if (stim[i].kind == BEAT && stim[i].hold == hold)
         total++;
     return total;
   endfunction
@@ -341,6 +421,11 @@ module dne_top_tb;
   endtask
 
   task automatic finish_run();
+    if (requests.size() != 0)
+      fail($sformatf("no status reply for the request accepted at edge %0d", requests[0].accepted_at));
+    if (releases_seen != weights_ready.size())
+      fail($sformatf("%0d held configuration or weights headers, %0d brick ends seen", weights_ready.size(),
+                     releases_seen));
     report_figures();
     $display("FIGURE cycles %0d", cycle);
     $display("outputs %0d, expected items left %0d, beats accepted %0d", outputs_seen,
@@ -356,11 +441,31 @@ module dne_top_tb;
       @(posedge clk);
   endtask
 
+  // The mark follows the last result beat of the brick that a held
+  // configuration or weights header waits for.
+  task automatic check_release();
+    int read_edge;
+    read_edge = last_result - WEIGHT_READ_LEAD;
+    $display("last weight read of a brick at edge %0d, from its last result beat at edge %0d", read_edge,
+             last_result);
+    if (releases_seen >= weights_ready.size())
+      fail($sformatf("last result of a brick at cycle %0d before the header held for it was offered", last_result));
+    else if (weights_ready[releases_seen] >= 0 && weights_ready[releases_seen] < read_edge)
+      fail({$sformatf("s_axis_tready high at cycle %0d on a held configuration or weights header, ",
+                      weights_ready[releases_seen]),
+            $sformatf("before the last weight read of the brick at edge %0d", read_edge)});
+    releases_seen++;
+  endtask
+
   // expected outputs
   task automatic skip_marks();
     while (expect_index < expected.size() &&
-           (expected[expect_index].kind == DRAIN_MARK || expected[expect_index].kind == FIGURE_MARK))
+           (expected[expect_index].kind == DRAIN_MARK || expected[expect_index].kind == FIGURE_MARK ||
+            expected[expect_index].kind == RELEASE_MARK)) begin
+      if (expected[expect_index].kind == RELEASE_MARK)
+        check_release();
       expect_index++;
+    end
   endtask
 
   // A reset ends the outputs that were due before it. Any prefix of them may
@@ -389,6 +494,8 @@ module dne_top_tb;
     outputs_seen++;
     stalled = 0;
     seen = $sformatf("user %b last %b data %h", m_axis_tuser, m_axis_tlast, m_axis_tdata);
+    if (m_axis_tuser === 1'b0)
+      last_result = cycle;
     if (m_axis_tuser === 1'b0 && m_axis_tlast === 1'b1)
       plane_ends.push_back('{cycle: cycle, epoch: epoch, baseline: 1'b0, data: m_axis_tdata});
     if (m_axis_tuser === 1'b1)
@@ -434,6 +541,90 @@ module dne_top_tb;
       fail("m_axis_tvalid unknown");
   endtask
 
+  // A reply is loaded at the second edge after its request is accepted, or at
+  // the first later edge without a result beat.
+  task automatic track_reply();
+    bit reply;
+    bit result;
+    if (!track_replies)
+      return;
+    reply = m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1;
+    result = m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b0;
+    if (reply) begin
+      if (requests.size() == 0) begin
+        fail("status reply with no request waiting");
+        return;
+      end
+      $display("status reply at edge %0d for the request accepted at edge %0d", cycle, requests[0].accepted_at);
+      if (cycle < requests[0].accepted_at + 2)
+        fail($sformatf("status reply at edge %0d, before the second edge after its request at edge %0d", cycle,
+                       requests[0].accepted_at));
+      reply_left = cycle;
+      reply_request = requests[0].accepted_at;
+      void'(requests.pop_front());
+    end else if (requests.size() != 0 && !requests[0].late && cycle >= requests[0].accepted_at + 2 && !result) begin
+      fail($sformatf("no status reply and no result beat at edge %0d for the request accepted at edge %0d", cycle,
+                     requests[0].accepted_at));
+      requests[0].late = 1'b1;
+    end
+  endtask
+
+  task automatic note_accepted(input stim_item_t item);
+    if (item.hold != NO_HOLD)
+      $display("held header of type %0d offered from cycle %0d, accepted at edge %0d", item.data[47:44], hold_first,
+               cycle);
+    if (item.anchor)
+      anchor_edge = cycle;
+    if (item.hold == RING_HOLD)
+      anchor_edge = -1;
+    if (!item.request)
+      return;
+    if (requests.size() != 0)
+      fail($sformatf("status request accepted at edge %0d while the reply to the request of edge %0d waits", cycle,
+                     requests[0].accepted_at));
+    else if (reply_left == cycle)
+      fail($sformatf("status request accepted at edge %0d, which loads the reply to the request of edge %0d", cycle,
+                     reply_request));
+    requests.push_back('{accepted_at: cycle, late: 1'b0});
+  endtask
+
+  // s_axis_tready in the cycles in which a held header is offered
+  task automatic check_hold(input int index);
+    stim_item_t item;
+    bit         first;
+    bit         ready;
+    item = stim[index];
+    first = index != hold_index;
+    hold_index = index;
+    if (first)
+      hold_first = cycle;
+    ready = s_axis_tready === 1'b1;
+    case (item.hold)
+      RING_HOLD: begin
+        if (first && (anchor_edge < 0 || cycle >= anchor_edge + RING_RELEASE_LEAD))
+          fail($sformatf("plane header offered at cycle %0d with no ring hold left to test", cycle));
+        else if (ready && cycle < anchor_edge + RING_RELEASE_LEAD)
+          fail({$sformatf("s_axis_tready high at cycle %0d on a plane header held for a full ring, ", cycle),
+                $sformatf("%0d cycles before plane 0 of the brick can be released",
+                          anchor_edge + RING_RELEASE_LEAD - cycle)});
+      end
+      WEIGHTS_HOLD: begin
+        if (first)
+          weights_ready.push_back(-1);
+        if (ready && weights_ready[$] < 0)
+          weights_ready[$] = cycle;
+      end
+      REPLY_HOLD: begin
+        if (first && requests.size() == 0)
+          fail($sformatf("status request offered at cycle %0d with no reply waiting", cycle));
+        else if (ready && requests.size() != 0)
+          fail({$sformatf("s_axis_tready high at cycle %0d on a status request while the reply to ", cycle),
+                $sformatf("the request of edge %0d waits", requests[0].accepted_at)});
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic drive_stream(input bit valid, input bit last, input bit [63:0] data);
     filler = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
     s_axis_tvalid = valid;
@@ -464,6 +655,13 @@ module dne_top_tb;
       $display("drain or reset markers of %s.stim and %s.exp differ", name, name);
       errors++;
     end
+    if (count_holds(WEIGHTS_HOLD) != release_marks) begin
+      $display("held configuration or weights headers of %s.stim and brick ends of %s.exp differ", name, name);
+      errors++;
+    end
+    foreach (stim[i])
+      if (stim[i].kind == BEAT && stim[i].request)
+        track_replies = 1'b1;
     if (errors != 0 || stim.size() == 0) begin
       $display("case %s not usable", name);
       errors++;
@@ -491,6 +689,7 @@ module dne_top_tb;
         jump_past_reset(resets_done - 1);
       if (m_axis_tvalid === 1'b1)
         check_output();
+      track_reply();
 
       stalled++;
       if (stalled > STALL_LIMIT) begin
@@ -524,6 +723,7 @@ module dne_top_tb;
           case (stim[stim_index].kind)
             BEAT: begin
               if (started && accepted) begin
+                note_accepted(stim[stim_index]);
                 stalled = 0;
                 started = 1'b0;
                 stim_index++;
@@ -558,6 +758,8 @@ module dne_top_tb;
                 rst_n = 1'b0;
                 jump_at = cycle + 2;
                 resets_done++;
+                requests.delete();
+                anchor_edge = -1;
                 drive_stream(1'b0, 1'b0, '0);
               end else if (stim_index + 1 < stim.size() && stim[stim_index + 1].kind == BEAT) begin
                 drive_stream(1'b1, stim[stim_index + 1].last, stim[stim_index + 1].data);
@@ -592,6 +794,8 @@ module dne_top_tb;
         end
       end
 
+      if (stim_index < stim.size() && stim[stim_index].kind == BEAT && started)
+        check_hold(stim_index);
       accept_next = s_axis_tvalid && s_axis_tready === 1'b1;
     end
   end

@@ -54,7 +54,7 @@ tile_rtl="rtl/dne_tile.sv rtl/dne_lane.sv rtl/dne_multiplier.sv rtl/dne_adder_tr
   rtl/dne_accumulator.sv rtl/dne_requantize.sv rtl/dne_clock_gate.sv"
 tile_runs="random"
 top_runs="workload reset_mid_packet weights_next_brick back_to_back_a back_to_back_b
-  packet_errors status_results reset_min stalls layer_edges"
+  packet_errors status_results reset_min stalls layer_edges header_holds"
 
 # tile
 if [[ " $benches " == *" tile "* ]]; then
