@@ -32,7 +32,13 @@ Port               Width  Dir   Edge  Function
 ``TILES`` is 16. In functional operation ``scan_en`` and ``test_mode`` are
 held at 0. A beat is transferred at a rising edge of ``clk`` at which both
 ``s_axis_tvalid`` and ``s_axis_tready`` are high. The source may hold
-``tvalid`` low between any two beats.
+``tvalid`` low between any two beats. After a beat with ``tlast``,
+``s_axis_tready`` is low for at least two cycles while the decoder takes in
+the end of the packet, so the next header is accepted at the third edge
+after that beat at the earliest. Where section Shared resources holds a
+header, ``s_axis_tready`` stays low while it is offered. After a header that
+is taken, ``s_axis_tready`` is low only while the stream buffer is full
+(section Shared resources), until the packet's last beat.
 
 Packets
 -------

@@ -24,7 +24,11 @@ module dne_packet_decoder (
   output logic         input_open,
   output logic [7:0]   error_count,
   output logic         status_request,
-  input  logic         status_sent
+  input  logic         status_sent,
+  input  logic         offer_valid,
+  input  logic         offer_last,
+  input  logic [63:44] offer_header,
+  output logic         header_hold
 );
 
   localparam logic [15:0] SYNC = 16'hA5C3;
@@ -66,9 +70,10 @@ module dne_packet_decoder (
   logic         is_weights;
   logic         is_plane;
   logic         is_status;
+  logic         offer_sync;
+  logic [3:0]   offer_type;
   logic         config_hold;
   logic         plane_hold;
-  logic         status_hold;
   logic         config_error;
   logic         weights_error;
   logic         plane_error;
@@ -97,17 +102,33 @@ module dne_packet_decoder (
   assign is_plane = sync_ok & (packet_type == 4'd3);
   assign is_status = sync_ok & (packet_type == 4'd4);
 
-  // holds at the header
+  // holds at the header, judged on the beat offered at the west port once every earlier beat has been taken
   // an open brick turns these packets into errors, because holding them would also hold the planes that close it
-  assign config_hold = (is_config | is_weights) & ~input_open & (bricks_pending != 3'd0);
-  assign plane_hold = is_plane & ~in_last & cfg_valid & weights_valid & (slots_used == RING_SLOTS);
-  assign status_hold = is_status & status_request;
+  assign config_hold = ~input_open & (bricks_pending != 3'd0);
+  assign plane_hold = cfg_valid & weights_valid & (slots_used == RING_SLOTS);
+  assign offer_sync = offer_header[63:48] == SYNC;
+  assign offer_type = offer_header[47:44];
+
+  always_comb begin
+    if (!offer_valid) begin
+      header_hold = config_hold | plane_hold | status_request;
+    end else if (!offer_sync) begin
+      header_hold = 1'b0;
+    end else begin
+      case (offer_type)
+        4'd1, 4'd2: header_hold = config_hold;
+        4'd3: header_hold = plane_hold & ~offer_last;
+        4'd4: header_hold = status_request;
+        default: header_hold = 1'b0;
+      endcase
+    end
+  end
 
   // Payload beats are taken without the header decode and the reset, which keeps both out of the enables of the
   // word registers. Every control register that a payload beat moves has its own reset.
   assign buffer_full = buffer_count[2];
   assign payload_ready = ~buffer_full;
-  assign in_ready = rst_n & payload_ready & ~((state == HEADER) & (config_hold | plane_hold | status_hold));
+  assign in_ready = rst_n & payload_ready;
   assign accept = in_valid & in_ready;
   assign in_header = accept & (state == HEADER);
   assign in_payload = in_valid & payload_ready & ((state == WEIGHTS) | (state == PLANE));

@@ -8,10 +8,12 @@ module dne_stream_in (
   output logic        out_valid,
   input  logic        out_ready,
   output logic        out_last,
-  output logic [63:0] out_data
+  output logic [63:0] out_data,
+  input  logic        header_hold
 );
 
   logic        ready_q;
+  logic        header_next;
   logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
@@ -26,13 +28,25 @@ module dne_stream_in (
   assign skid_valid_next = advance ? 1'b0 : (skid_valid | accept);
 
   // valid and ready
+  // Between packets tready stays low until the decoder has taken the last beat and settled, and then rises only
+  // if the decoder would not hold the offered header. A hold thus shows at the port on the header itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      header_next <= 1'b1;
       skid_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      ready_q <= ~skid_valid_next;
+      if (accept) begin
+        header_next <= s_axis_tlast;
+      end
+      if (accept & s_axis_tlast) begin
+        ready_q <= 1'b0;
+      end else if (header_next & ~accept) begin
+        ready_q <= ~out_valid & ~skid_valid & ~header_hold;
+      end else begin
+        ready_q <= ~skid_valid_next;
+      end
       skid_valid <= skid_valid_next;
       if (advance) begin
         out_valid <= skid_valid | accept;

@@ -27,6 +27,7 @@ module dne_top #(
   logic                 stream_valid;
   logic                 stream_ready;
   logic                 stream_last;
+  logic                 header_hold;
   logic [63:0]          stream_data;
   logic                 cfg_valid;
   logic [7:0]           cfg_depth;
@@ -142,7 +143,8 @@ module dne_top #(
     .out_valid(stream_valid),
     .out_ready(stream_ready),
     .out_last(stream_last),
-    .out_data(stream_data)
+    .out_data(stream_data),
+    .header_hold(header_hold)
   );
 
   dne_packet_decoder u_decoder (
@@ -171,7 +173,11 @@ module dne_top #(
     .input_open(input_open),
     .error_count(error_count),
     .status_request(status_request),
-    .status_sent(status_sent)
+    .status_sent(status_sent),
+    .offer_valid(s_axis_tvalid),
+    .offer_last(s_axis_tlast),
+    .offer_header(s_axis_tdata[63:44]),
+    .header_hold(header_hold)
   );
 
   dne_sequencer #(
