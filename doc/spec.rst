@@ -463,4 +463,7 @@ sign-off run with this RTL, and the top through placement, scan and the clock
 tree with the RTL before it. Every bench run passes, with 99.8% of lines and
 99.7% of branches of the top covered. From the freeze on, an RTL change needs
 a reason from a report, a review or a failing test, which its commit message
-quotes, and the benches, coverage and mutants run again with it.
+quotes, and the benches, coverage and mutants run again with it. One such
+change has been made: commit ``c6ecacf`` holds headers at the west port on
+``s_axis_tready`` (bench run ``header_holds`` failed before it); the tile's
+RTL is unchanged.

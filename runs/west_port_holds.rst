@@ -80,3 +80,19 @@ mutants on the fixed RTL, with one new survivor: ``'header_next & ~accept'
 stuck at 1`` in ``u_stream_in.ready_q``, which applies the between-packets
 rule inside a packet, so payload beats are taken every other cycle with no
 data wrong.
+
+Every top run now also checks, from the ports, that a packet which writes no
+stream words (weights, or beats dropped after a bad header) has
+``s_axis_tready`` high in every cycle from 58 cycles after its header to its
+last beat: the buffer can be full only until the input SRAM's first free
+cycle, which comes within two layer-one segments of 28 cycles, and two edges
+are allowed for the buffer count and the ``tready`` register. A run that
+checks no such packet fails. With that mutant applied by hand every top run
+fails; on the fixed RTL all eleven pass. On the RTL before the fix,
+``weights_next_brick`` and ``layer_edges`` fail the check too, because the
+slice had taken the next brick's weights header and held it for about
+17,000 cycles. A second function run (``-j 4``) drew the same mutant and
+caught it (``reset_min``). Of its mutants, 29 of 30 over all logic and 20
+of 20 in control logic were caught; the one left is survivor 5 on the stream
+buffer's fourth word. Plane packets are not covered by this check, since the ports
+do not show when layer-one reads can fill the buffer.

@@ -24,6 +24,15 @@ module dne_top_tb;
   localparam int RING_RELEASE_LEAD = 4 + 28 + LAYER_ONE_CYCLES;
   localparam int WEIGHT_READ_LEAD = 17;
 
+  // A packet other than a plane writes no stream word, so the stream buffer
+  // can stay full only until the first input-ring cycle that the window and
+  // residual reads leave free, which comes within two layer-one segments
+  // because layer one reads in at most 27 of every 28 cycles and layer three
+  // in 2 of 54. The buffer count and the tready register add two edges.
+  localparam int BUFFER_DRAIN_LIMIT = 2 * 28 + 2;
+  localparam logic [15:0] SYNC = 16'hA5C3;
+  localparam logic [3:0] PLANE_TYPE = 4'd3;
+
   typedef enum {BEAT, IDLE, RESET, DRAIN, WAIT, TEST} stim_kind_t;
   typedef enum {RESULT, STATUS, DRAIN_MARK, RESET_MARK, FIGURE_MARK, RELEASE_MARK} exp_kind_t;
   typedef enum {NO_HOLD, RING_HOLD, WEIGHTS_HOLD, REPLY_HOLD} hold_kind_t;
@@ -124,6 +133,15 @@ module dne_top_tb;
   int         weights_ready[$];
   int         releases_seen = 0;
   int         release_marks = 0;
+
+  // tready inside packets without stream words
+  bit         offered_last = 1'b0;
+  bit [63:0]  offered_data = '0;
+  bit         header_due = 1'b1;
+  int         payload_header = -1;
+  bit         payload_reported = 1'b0;
+  int         payload_packets = 0;
+  int         payload_cycles = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -421,6 +439,11 @@ module dne_top_tb;
   endtask
 
   task automatic finish_run();
+    if (payload_packets == 0)
+      fail("no packet without stream words had its tready checked");
+    else
+      $display("tready checked in %0d packets without stream words, %0d cycles past the drain bound", payload_packets,
+               payload_cycles);
     if (requests.size() != 0)
       fail($sformatf("no status reply for the request accepted at edge %0d", requests[0].accepted_at));
     if (releases_seen != weights_ready.size())
@@ -625,6 +648,37 @@ module dne_top_tb;
     endcase
   endtask
 
+  // Every beat after a reset or a tlast is a header. A header that is not a
+  // plane header opens a packet whose beats are all weights or dropped.
+  task automatic check_payload_ready(input bit accepted);
+    bit plane;
+    if (reset_low != 3'b000) begin
+      header_due = 1'b1;
+      payload_header = -1;
+      return;
+    end
+    if (accepted) begin
+      plane = offered_data[63:48] == SYNC && offered_data[47:44] == PLANE_TYPE;
+      if (offered_last) begin
+        payload_header = -1;
+      end else if (header_due && !plane) begin
+        payload_header = cycle;
+        payload_reported = 1'b0;
+        payload_packets++;
+      end
+      header_due = offered_last;
+    end
+    if (payload_header < 0 || cycle < payload_header + BUFFER_DRAIN_LIMIT)
+      return;
+    payload_cycles++;
+    if (s_axis_tready !== 1'b1 && !payload_reported) begin
+      fail({$sformatf("s_axis_tready low at cycle %0d, %0d cycles after the header taken at edge %0d ", cycle,
+                      cycle - payload_header, payload_header),
+            "of a packet without stream words"});
+      payload_reported = 1'b1;
+    end
+  endtask
+
   task automatic drive_stream(input bit valid, input bit last, input bit [63:0] data);
     filler = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
     s_axis_tvalid = valid;
@@ -685,6 +739,7 @@ module dne_top_tb;
       if (accepted)
         beats_accepted++;
       check_cycle(accepted);
+      check_payload_ready(accepted);
       if (cycle == jump_at)
         jump_past_reset(resets_done - 1);
       if (m_axis_tvalid === 1'b1)
@@ -797,6 +852,8 @@ module dne_top_tb;
       if (stim_index < stim.size() && stim[stim_index].kind == BEAT && started)
         check_hold(stim_index);
       accept_next = s_axis_tvalid && s_axis_tready === 1'b1;
+      offered_last = s_axis_tlast;
+      offered_data = s_axis_tdata;
     end
   end
 
