@@ -6,7 +6,7 @@ tile_views := build/dne_tile/views
 tile_view_files := $(tile_views)/dne_tile.lef $(foreach corner,slow typical fast,$(tile_views)/dne_tile_$(corner).lib)
 $(tile_view_files): build/dne_tile/6_views.txt
 	@test -f $@
-top_views := $(tile_view_files)
+tile_views_for_top := $(tile_view_files)
 
 # top stages
 top_build := build/dne_top
@@ -18,8 +18,8 @@ $(top_build)/1_synth.v: $(top_build)/1_synth.sha
 	$(call run,synth,$(YOSYS) -c flow/scripts/top_synth.tcl)
 	@mv $(top_build)/1_synth.tmp.v $@
 
-$(top_build)/2_1_floorplan.sha: $(top_build)/1_synth.v $(top_views) FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) flow/scripts/top_floorplan.tcl)
+$(top_build)/2_1_floorplan.sha: $(top_build)/1_synth.v $(tile_views_for_top) FORCE
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) flow/scripts/top_floorplan.tcl)
 $(top_build)/2_1_floorplan.odb: LEVEL = dne_top
 $(top_build)/2_1_floorplan.odb: $(top_build)/2_1_floorplan.sha
 	$(call run,floorplan,$(OPENROAD) flow/scripts/top_floorplan.tcl)
@@ -36,28 +36,28 @@ $(top_build)/3_pdn.odb: LEVEL = dne_top
 $(top_build)/3_pdn.odb: $(top_build)/3_pdn.sha
 	$(call run,pdn,$(OPENROAD) flow/scripts/top_pdn.tcl)
 
-$(top_build)/4_place.sha: $(top_build)/3_pdn.odb $(top_views) FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_place.tcl)
+$(top_build)/4_place.sha: $(top_build)/3_pdn.odb $(tile_views_for_top) FORCE
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_place.tcl)
 $(top_build)/4_place.odb: LEVEL = dne_top
 $(top_build)/4_place.odb: $(top_build)/4_place.sha
 	$(call run,place,$(OPENROAD) flow/scripts/top_place.tcl)
 
 # constraints, endpoints, macros and supplies of the placed top, by the tile's own checks
 $(top_build)/4_checks.sha: $(top_build)/4_place.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/checks.tcl flow/scripts/top_checks.tcl)
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/checks.tcl flow/scripts/top_checks.tcl)
 $(top_build)/4_checks.txt: LEVEL = dne_top
 $(top_build)/4_checks.txt: $(top_build)/4_checks.sha
 	$(call run,checks,env CHECK_DB=$(top_build)/4_place.odb $(OPENROAD) flow/scripts/top_checks.tcl)
 
-$(top_build)/4_scan.sha: $(top_build)/4_place.odb $(top_views) build/dne_tile/6_final.odb FORCE
-	$(call stamp,$< $(top_views) build/dne_tile/reports/scan_chains.txt $(call settings,dne_top) $(call constraints,dne_top) \
+$(top_build)/4_scan.sha: $(top_build)/4_place.odb $(tile_views_for_top) build/dne_tile/6_final.odb FORCE
+	$(call stamp,$< $(tile_views_for_top) build/dne_tile/reports/scan_chains.txt $(call settings,dne_top) $(call constraints,dne_top) \
 	    flow/scripts/top_scan.tcl)
 $(top_build)/4_scan.odb: LEVEL = dne_top
 $(top_build)/4_scan.odb: $(top_build)/4_scan.sha
 	$(call run,scan,$(OPENROAD) flow/scripts/top_scan.tcl)
 
-$(top_build)/5_cts.sha: $(top_build)/4_scan.odb $(top_views) FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_trunk.tcl flow/scripts/shift_hold.tcl \
+$(top_build)/5_cts.sha: $(top_build)/4_scan.odb $(tile_views_for_top) FORCE
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_cts.tcl flow/scripts/clock_nets.tcl flow/scripts/clock_trunk.tcl flow/scripts/shift_hold.tcl \
 	    flow/scripts/clock_split.tcl)
 $(top_build)/5_cts.odb: LEVEL = dne_top
 $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
@@ -65,7 +65,7 @@ $(top_build)/5_cts.odb: $(top_build)/5_cts.sha
 
 # the global route, saved before repair, and the repair in a session of its own
 $(top_build)/6_0_groute.sha: $(top_build)/5_cts.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl \
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute.tcl \
 	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl flow/scripts/port_registers.tcl \
 	    flow/scripts/heatmap.tcl scripts/heatmap_summary.py)
 $(top_build)/6_0_groute.odb: LEVEL = dne_top
@@ -73,14 +73,14 @@ $(top_build)/6_0_groute.odb: $(top_build)/6_0_groute.sha
 	$(call run,groute,env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/top_groute.tcl)
 
 $(top_build)/6_1_groute.sha: $(top_build)/6_0_groute.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute_repair.tcl \
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_groute_repair.tcl \
 	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_1_groute.odb: LEVEL = dne_top
 $(top_build)/6_1_groute.odb: $(top_build)/6_1_groute.sha
 	$(call run,groute_repair,$(OPENROAD) flow/scripts/top_groute_repair.tcl)
 
 $(top_build)/6_2_route.sha: $(top_build)/6_1_groute.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_route.tcl flow/scripts/route_rounds.tcl \
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_route.tcl flow/scripts/route_rounds.tcl \
 	    flow/scripts/net_names.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_2_route.odb: LEVEL = dne_top
 $(top_build)/6_2_route.odb: $(top_build)/6_2_route.sha
@@ -88,14 +88,14 @@ $(top_build)/6_2_route.odb: $(top_build)/6_2_route.sha
 
 # the ECO on the routed database, judged on its extraction (top_eco.tcl)
 $(top_build)/6_3_eco.sha: $(top_build)/6_2_route.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_edits.tcl \
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_edits.tcl \
 	    flow/scripts/top_groute_session.tcl flow/scripts/route_rounds.tcl flow/scripts/net_names.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_3_eco.odb: LEVEL = dne_top
 $(top_build)/6_3_eco.odb: $(top_build)/6_3_eco.sha
 	$(call run,eco,$(OPENROAD) flow/scripts/top_eco.tcl)
 
 $(top_build)/6_final.sha: $(top_build)/6_3_eco.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/finish.tcl)
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/finish.tcl)
 $(top_build)/6_final.odb: LEVEL = dne_top
 $(top_build)/6_final.odb: $(top_build)/6_final.sha
 	$(call run,finish,env FINISH_FROM=$(top_build)/6_3_eco.odb $(OPENROAD) flow/scripts/finish.tcl)
@@ -109,9 +109,20 @@ $(top_build)/6_final.gds: $(top_build)/6_final.gds.sha
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --lef $(tile_views)/dne_tile.lef \
 	    --gds build/dne_tile/6_final.gds --empty 'fakeram7_*')
 
+# abstract and timing views of the final top, one corner a session, with the tiles' views at the same corner
+$(top_build)/6_views.sha: $(top_build)/6_final.odb $(tile_views_for_top) FORCE
+	$(call stamp,$< $(top_build)/6_final.spef $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) \
+	    flow/scripts/views.tcl)
+$(top_build)/6_views.txt: LEVEL = dne_top
+$(top_build)/6_views.txt: $(top_build)/6_views.sha
+	$(call run,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl)
+	$(call run,views_typical,env VIEW_CORNER=typical $(OPENROAD) flow/scripts/views.tcl)
+	$(call run,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl)
+	@ls -l $(top_build)/views/dne_top.lef $(top_build)/views/dne_top_*.lib > $@
+
 # congestion map of the global route, with the stage's router settings
 $(top_build)/6_1_congestion.sha: $(top_build)/6_1_groute.odb FORCE
-	$(call stamp,$< $(top_views) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_congestion.tcl \
+	$(call stamp,$< $(tile_views_for_top) $(call settings,dne_top) $(call constraints,dne_top) flow/scripts/top_congestion.tcl \
 	    flow/scripts/top_groute_session.tcl flow/scripts/clock_nets.tcl \
 	    flow/scripts/heatmap.tcl scripts/heatmap_summary.py)
 $(top_build)/6_1_congestion.png: LEVEL = dne_top
@@ -134,8 +145,8 @@ $(top_build)/reports/final.png: LEVEL = dne_top
 $(top_build)/reports/final.png: $(top_build)/6_final.odb
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) flow/scripts/picture.tcl)
 
-top: top-gds
-top-views: $(tile_view_files)
+top: top-gds top-views
+top-views: $(top_build)/6_views.txt
 top-synth: $(top_build)/1_synth.v
 top-floorplan: $(top_build)/2_1_floorplan.odb
 top-pins: $(top_build)/2_2_pins.odb
