@@ -35,15 +35,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # The incremental route can keep overflow where a few new cells land in full gcells (on the build of
-# c6ecacf, after 16 hold buffers and 609 resized cells, GRT-0116). The whole design is then routed again
-# with the passes against overflow of the global route stage, and overflow left after that stops the stage.
-file delete -force $out/reports/congestion_repair2.rpt
-global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $out/reports/congestion_repair2.rpt
-if {[file exists $out/reports/congestion_repair2.rpt] && [file size $out/reports/congestion_repair2.rpt] > 0} {
-    puts "overflow after the incremental route, routed again from the start"
-    global_route -congestion_iterations $congestion_iterations -resistance_aware \
-        -congestion_report_file $out/reports/congestion_repair3.rpt
-}
+# c6ecacf, after 16 hold buffers and 609 resized cells, GRT-0116), and it writes no congestion report to
+# tell. The whole design is therefore routed again with the passes against overflow of the global route
+# stage, and overflow left after that stops the stage.
+global_route -end_incremental -resistance_aware -allow_congestion
+global_route -congestion_iterations $congestion_iterations -resistance_aware \
+    -congestion_report_file $out/reports/congestion_repair2.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
