@@ -29,18 +29,30 @@ report_worst_slack -max >> $out/reports/groute_repair_timing.txt
 report_tns >> $out/reports/groute_repair_timing.txt
 report_worst_slack -min >> $out/reports/groute_repair_timing.txt
 
+# the first pass's result, which stands if the second pass's route keeps overflow
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out/reports/groute_paths.txt
+global_connect
+write_db $out/6_1_groute.odb
+
 global_route -start_incremental -resistance_aware
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# The incremental route can keep overflow where a few new cells land in full gcells (on the build of
-# c6ecacf, after 16 hold buffers and 609 resized cells, GRT-0116), and it writes no congestion report to
-# tell. The whole design is therefore routed again with the passes against overflow of the global route
-# stage, and overflow left after that stops the stage.
-global_route -end_incremental -resistance_aware -allow_congestion
-global_route -congestion_iterations $congestion_iterations -resistance_aware \
-    -congestion_report_file $out/reports/congestion_repair2.rpt
+# On the build of c6ecacf the second pass's incremental route kept overflow (GRT-0116) after 16 hold
+# buffers and 609 resized cells, and a whole route of the design after it lost the layer assignment of the
+# repaired nets (setup -388 ps on the scan enable tree, -107 ps in func). The first pass's database then
+# stands.
+if {[catch {global_route -end_incremental -resistance_aware} message]} {
+    if {![string match *GRT-0116* $message]} {
+        error $message
+    }
+    set channel [open $out/reports/groute_repair_timing.txt a]
+    puts $channel "second pass dropped: its incremental route kept overflow"
+    close $channel
+    exit
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
