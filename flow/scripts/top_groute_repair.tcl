@@ -34,6 +34,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out/reports/groute_paths.txt
 global_connect
 write_db $out/6_1_groute.odb
+# global_connect leaves the estimate stale for the repair (EST-0104)
+estimate_parasitics -global_routing
 
 global_route -start_incremental -resistance_aware
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
