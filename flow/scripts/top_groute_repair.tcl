@@ -15,7 +15,7 @@ report_worst_slack -min >> $out/reports/groute_repair_timing.txt
 # (runs/top_backend.rst), the nets that the repair made or moved were laid on the lower layers when the
 # incremental route ended, and setup went from +16.3 ps (end of repair) to -55.7 ps; with it, +8.6 ps.
 # The route ends faster wires than the repair saw on some SRAM data inputs, whose hold needs 50 ps, so hold
-# read -9.9 ps after the first pass; a second pass of setup and hold repair follows on the ended route.
+# read -9.9 ps after the first pass on that route.
 global_route -start_incremental -resistance_aware
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
@@ -29,32 +29,10 @@ report_worst_slack -max >> $out/reports/groute_repair_timing.txt
 report_tns >> $out/reports/groute_repair_timing.txt
 report_worst_slack -min >> $out/reports/groute_repair_timing.txt
 
-# the first pass's result, which stands if the second pass's route keeps overflow
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/groute_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $out/reports/groute_paths.txt
-global_connect
-write_db $out/6_1_groute.odb
-# global_connect leaves the estimate stale for the repair (EST-0104)
-estimate_parasitics -global_routing
-
-global_route -start_incremental -resistance_aware
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# On the build of c6ecacf the second pass's incremental route kept overflow (GRT-0116) after 16 hold
-# buffers and 609 resized cells, and a whole route of the design after it lost the layer assignment of the
-# repaired nets (setup -388 ps on the scan enable tree, -107 ps in func). The first pass's database then
-# stands.
-if {[catch {global_route -end_incremental -resistance_aware} message]} {
-    if {![string match *GRT-0116* $message]} {
-        error $message
-    }
-    set channel [open $out/reports/groute_repair_timing.txt a]
-    puts $channel "second pass dropped: its incremental route kept overflow"
-    close $channel
-    exit
-}
+# A second pass of setup and hold repair followed here on earlier builds. On the build of c6ecacf its
+# incremental route kept overflow (GRT-0116) after 16 hold buffers and 609 resized cells, and a whole route
+# of the design after it lost the repaired nets' layer assignment (setup -388 ps on the scan enable tree).
+# The stage now ends with the first pass, and the ECO stage on the routed database takes the rest.
 check_placement -verbose
 
 estimate_parasitics -global_routing
