@@ -579,3 +579,73 @@ give the causes and fixes.
      - 97,272 router violations
      - 32 min, 12 threads
      - top_mesh
+   * - make top at c6ecacf (west port fix), clock tree
+     - top
+     - clock tree
+     - -39.7
+     - -275
+     - -17.6
+     - \-
+     - \-
+     - synthesis 59,347 cells; 701 s
+     - top_fixed_port
+   * - its global route, before repair (make top at c6ecacf)
+     - top
+     - global route, before repair
+     - -93.5
+     - -20,593
+     - -9.0
+     - 0
+     - \-
+     - wire length 2,900,691 um; 32 min 15 s
+     - top_fixed_port
+   * - its repair, second pass (make top at c6ecacf, stopped on overflow)
+     - top
+     - global route repair, second pass
+     - -18.8
+     - -18.8
+     - +8.0
+     - GRT-0116 after the second pass's incremental route
+     - \-
+     - 2,072 slew and 387 hold buffers
+     - top_fixed_port
+   * - the same, with a whole route of the design after the second pass (stages of a870c60)
+     - top
+     - global route repair
+     - -388.0
+     - -12,313
+     - -3.5
+     - 0
+     - \-
+     - the route stage's floor check stopped at -106.8 ps in func
+     - top_fixed_port
+   * - its repair in one pass (stages of ef9d819)
+     - top
+     - global route repair, first pass
+     - -41.9
+     - -3,824
+     - +2.3
+     - 0
+     - \-
+     - 2,072 slew and 371 hold buffers
+     - top_fixed_port
+   * - its detailed route, first pass (make top at ef9d819, RTL of c6ecacf)
+     - top
+     - detailed route, pass 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 93,566 router violations (18,034 M6 shorts)
+     - 26 min, 12 threads, 37.7 GB peak
+     - top_fixed_port
+   * - its detailed route, second pass (make top at ef9d819, stopped)
+     - top
+     - detailed route, pass 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,328 router violations
+     - 28 min, 12 threads, 39.8 GB peak
+     - top_fixed_port

@@ -96,3 +96,10 @@ caught it (``reset_min``). Of its mutants, 29 of 30 over all logic and 20
 of 20 in control logic were caught; the one left is survivor 5 on the stream
 buffer's fourth word. Plane packets are not covered by this check, since the ports
 do not show when layer-one reads can fill the buffer.
+
+Coverage of the top fell from 99.8% to 99.5% of lines and from 99.7% to
+98.3% of branches (the second function run). Five of the six uncovered
+points are the slice's skid register and its paths: the decoder now stalls
+only while the stream buffer is full, which no run reaches, so the skid
+register never fills. The sixth is the accumulator's overflow branch
+(whether it was uncovered before was not read).

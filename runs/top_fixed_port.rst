@@ -1,0 +1,116 @@
+make top with the west port fix
+===============================
+
+The west port's fix (``c6ecacf``, record "West port holds") changed the
+top's RTL, so ``make top`` rebuilt the top from synthesis, with the flow of
+``f63215b`` (two-row supply stacks on the M6 grid) and the tile of ``make
+tile`` at ``5270f66`` (SIGNOFF PASS, 27 checks, setup +17.9 ps, hold
++6.5 ps). The build folder was empty at the start, so every stage ran.
+
+Synthesis gave 59,347 cells against 58,117 for the RTL before the fix with
+the same tools (flops 13,472 against 13,471). Stage times: synthesis 70 s,
+placement 235 s, scan 44 s, clock tree 701 s, global route 2,048 s.
+
+=====================================  ===================  ===================
+Figure                                 ``c6ecacf``          ``f63215b``
+=====================================  ===================  ===================
+clock tree, after its repair           -39.7 ps, TNS        -19.8 ps, TNS
+                                       -275 ps, hold        -426 ps, hold
+                                       -17.6 ps             -4.9 ps
+global route                           no overflow,         no overflow,
+                                       32 min 15 s          43 min 22 s
+global route, before its repair        -93.5 ps, TNS        -74.9 ps, TNS
+                                       -20.6 ns, hold       -16.7 ns, hold
+                                       -9.0 ps              -8.8 ps
+wire length of the global route        2,900,691 um         2,899,238 um
+bins outside the macros at 100% or     4,663                \-
+more
+nets with M6 guides over the SRAM      739, 739 and 707     753, 771 and 617
+row across x = 170, 210 and 540 um
+(before repair)
+=====================================  ===================  ===================
+
+The clock tree stage's worst hold path is new: from ``s_axis_tdata[44]``
+through the header decode to ``u_stream_in.ready_q`` at FF, a short path
+from a port whose minimum delay is 0 ps into a port register that the tree
+reaches late (-17.6 ps). The global route stage's repair handles hold. The
+worst setup path after the tree, ``u_collector.result_data[267]_reg`` to
+``u_sram_l3_2``, is of a kind seen on earlier builds. The M6 counts come
+from ``scripts/spine_cut.tcl`` by hand on ``6_0_groute.odb``. The congestion
+map of this global route is ``runs/top_congestion_c6ecacf.png``.
+
+The global route's repair
+-------------------------
+
+The repair stage's first pass (2,072 slew buffers, 1,201 resized cells,
+371 hold buffers) left setup at -41.9 ps (TNS -3.8 ns, 981 endpoints, most
+of them in the window builder's next-window registers) and hold at +2.3 ps;
+its second pass brought setup to -18.8 ps on one endpoint
+(``u_collector.u_result_gate.icg/ENA``), with 609 resized cells and 16 hold
+buffers. The incremental route that follows that pass then stopped the stage
+with GRT-0116 (overflow), after the first pass's incremental route had ended
+without overflow. The build of ``f63215b`` had stood at +15.3 ps after both
+passes.
+
+A first change (``46196f7``) routed the whole design again only when the
+incremental route's congestion report was not empty, with that route
+allowed to keep overflow. The incremental route writes no such report, so
+the stage went on to the detailed route with overflow (GRT-0115 in its log);
+the route was stopped in its first minutes. The second change (``a870c60``)
+always routed the whole design again after the second pass. That route had
+no overflow, but it lost the layer assignment that the incremental routes had
+kept for the repaired nets: setup fell to -388.0 ps (TNS -12.3 ns) on the
+scan enable tree in the repair session, and the route stage's floor check
+stopped at -106.8 ps in func.
+
+``87abc6b`` wrote the first pass's database before the second pass, so
+that it could stand if the second pass's incremental route stopped with
+GRT-0116. The second pass's repair then stopped twice with EST-0104
+("inconsistent parasitics state"), once as written and once with the
+parasitics estimated again after the write (``f666e59``). The cause was
+not traced; the ``global_connect`` before the write, which the flow
+otherwise runs only at the stage's end, is the likely one.
+The stage now ends after the first pass (``ef9d819``), and the ECO stage on
+the routed database takes the rest. On this build the first pass stood at
+-41.9 ps, TNS -3.8 ns (981 endpoints, most in the window builder's
+next-window registers), hold +2.3 ps on the route's estimate. Each of these
+runs of the repair stage took about 20 to 40 minutes.
+
+The detailed route
+------------------
+
+The route stage (12 threads) checked the global route's slack against its
+floor and started at 21:53. Its first pass wrote ``drt_iter0.odb`` after 26
+minutes at 93,566 violations (97,272 on the build of ``f63215b``, 113,552 on
+that of ``c71a47f``), with 2,700,323 um of wire and 1,422,568 vias, at up
+to 37.7 GB:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    773      0   1784      0   4240      0   1105      0
+   EOL                  0   2339      0    449      0   1547      0   1275      0    498      0     71
+   Metal Spacing       77    929      0   1780      0   2050      0   1108      0   3072      0    110
+   Short                0   3265    101    642     30   2854    265   1208    344  18034     81   1079
+   eolKeepOut           0  11298      0   1499      0   7440      0   7211      0   4055      0    351
+
+The second pass wrote ``drt_iter1.odb`` after 28 minutes at 29,328
+violations (33,395 after the second pass of ``c71a47f``'s route, 32,514 of
+``603dc1c``'s), at up to 39.8 GB, and the stage was stopped in its third
+pass to end the session:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    845      0    768      0    289      0    270      0
+   EOL                  0   1071      0    349      0    993      0    170      0    177      0     38
+   Metal Spacing       49    461      0   1415      0   1044      0    156      0   1582      0     40
+   Short                0   1774     79    634     17   2086     22    219     10   1460     16     95
+   eolKeepOut           0   4269      0   1221      0   5158      0    878      0    881      0    126
+
+The west SRAMs, which held 1,402 M6 markers after the seventh pass of
+``c71a47f``'s route, cannot be judged this early (the earlier routes' hot
+spots settled after the fifth pass). ``make top`` goes on from
+``drt_iter1.odb`` in rounds of repair passes. No layout picture of this
+build was made: ``save_image`` failed with GUI-0078 on this machine, also on
+the tile's database, for a cause not traced.
