@@ -17,6 +17,11 @@ source flow/scripts/route_rounds.tcl
 # the router's schedule or a checkpoint of its own rounds, and goes on in rounds from the one after it
 # to the last; on other inputs it starts over. ROUTE_UNTIL (a time of day) stops the rounds ahead of a
 # pass that would end after it: the stage then writes a checkpoint and fails, to go on in the next run.
+# With ROUTE_AT_DEADLINE=finish it writes the checkpoint (route_snapshots/rounds_pass<pass>.odb, under
+# ROUTE_FROM too, so that a later run can name it there) and then ends as after the last round: antennas,
+# names and fill, with the violations left standing in the router's report, so that the later stages and a
+# sign-off run judge the layout as far as it was routed. A sign-off run of such a layout fails its routing,
+# drc and lvs checks on those violations.
 set snapshots $out/route_snapshots
 set rounds ""
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
@@ -85,13 +90,25 @@ set_debug_level DRT report 1
 # takes 5 to 40 minutes.
 if {$rounds ne ""} {
     set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : ""}]
+    set at_deadline [expr {[info exists ::env(ROUTE_AT_DEADLINE)] ? $::env(ROUTE_AT_DEADLINE) : "stop"}]
+    if {$at_deadline ni {stop finish}} {
+        error "ROUTE_AT_DEADLINE: $at_deadline is neither stop nor finish"
+    }
     lassign [route_rounds $rounds $until] stop pass
     if {$stop eq "deadline"} {
-        # a checkpoint to go on from in the next run of the stage (ROUTE_FROM runs keep none)
-        if {![info exists ::env(ROUTE_FROM)] || $::env(ROUTE_FROM) eq ""} {
+        set from_snapshot [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""}]
+        if {$at_deadline eq "finish"} {
+            file mkdir $snapshots
             write_db $snapshots/rounds_pass$pass.odb
+            puts "the route ends at ROUTE_UNTIL after the pass equivalent to $pass of the router's schedule\
+                (ROUTE_AT_DEADLINE=finish); its violations stand in the report of its last pass"
+        } else {
+            # a checkpoint to go on from in the next run of the stage (ROUTE_FROM runs keep none)
+            if {!$from_snapshot} {
+                write_db $snapshots/rounds_pass$pass.odb
+            }
+            error "the route stopped ahead of ROUTE_UNTIL after the pass equivalent to $pass of the router's schedule"
         }
-        error "the route stopped ahead of ROUTE_UNTIL after the pass equivalent to $pass of the router's schedule"
     }
 } else {
     file mkdir $snapshots

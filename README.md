@@ -187,7 +187,10 @@ copy of its stamp. Run again by make on the same inputs, it goes on from
 the latest snapshot in rounds of repair passes of
 `flow/scripts/route_rounds.tcl`; `ROUTE_UNTIL` (a time of day) stops the
 rounds ahead of a pass that would end after it, writes a checkpoint there
-and fails the stage, so that the next run goes on from it. Run by hand with
+and fails the stage, so that the next run goes on from it; with
+`ROUTE_AT_DEADLINE=finish` it writes that checkpoint and ends the stage as
+after its last round (antennas, names, fill), so that make goes on to the
+ECO, finish, GDS and views of a layout whose route is not clean. Run by hand with
 `ROUTE_FROM` set to a snapshot, it goes on from it (with `ROUTE_ROUNDS`, for
 example `"2 3"`, in those rounds); `ROUTE_STRIP_PINS` names pins whose nets
 lose their wires first, for the router's stop `DRT-1231`.
