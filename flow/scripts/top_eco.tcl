@@ -22,7 +22,9 @@
 # ECO_FROM names the routed database (the route stage's by default). ECO_PARTS lists the parts to run,
 # "vt cells route" by default: "vt" alone leaves every wire as it is and writes 6_3_eco.odb at once, for
 # a layout whose timing is to be judged without another routing pass; "vt cells" stops after the edits
-# and their global route (6_3_eco_edits.odb), ahead of the detailed route.
+# and their global route (6_3_eco_edits.odb), ahead of the detailed route. ECO_UNTIL (a time of day, or
+# 'YYYY-mm-dd HH:MM') stops the repair rounds ahead of a pass that would end after it; the stage then ends
+# as after its last round, with the violations left standing in the router's report of its last pass.
 source flow/scripts/setup.tcl
 set eco_from $out/6_2_route.odb
 if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
@@ -333,7 +335,9 @@ if {"route" ni $eco_parts} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
 set_debug_level DRT report 1
-route_rounds $eco_route_rounds "" eco_route
+set eco_until [expr {[info exists ::env(ECO_UNTIL)] ? $::env(ECO_UNTIL) : ""}]
+lassign [route_rounds $eco_route_rounds $eco_until eco_route] eco_stop eco_pass
+puts "ECO route: stopped by $eco_stop after the pass equivalent to $eco_pass of the router's schedule"
 check_antennas -report_file $out/reports/eco_antennas.txt
 rename_colliding_nets
 
