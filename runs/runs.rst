@@ -649,3 +649,13 @@ give the causes and fixes.
      - 29,328 router violations
      - 28 min, 12 threads, 39.8 GB peak
      - top_fixed_port
+   * - that route going on in rounds from pass 1 (make top at 8fc77ce, ROUTE_FROM, ROUTE_AT_DEADLINE=finish)
+     - top
+     - detailed route, round 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 980 router violations after 13 passes (894 in the window builder's cluster, 22 on M6 over the west SRAMs)
+     - 1 h 39 min, 12 threads, 43.2 GB peak
+     - top_fixed_port

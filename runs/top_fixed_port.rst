@@ -108,9 +108,39 @@ pass to end the session:
    Short                0   1774     79    634     17   2086     22    219     10   1460     16     95
    eolKeepOut           0   4269      0   1221      0   5158      0    878      0    881      0    126
 
-The west SRAMs, which held 1,402 M6 markers after the seventh pass of
-``c71a47f``'s route, cannot be judged this early (the earlier routes' hot
-spots settled after the fifth pass). ``make top`` goes on from
-``drt_iter1.odb`` in rounds of repair passes. No layout picture of this
-build was made: ``save_image`` failed with GUI-0078 on this machine, also on
-the tile's database, for a cause not traced.
+The route going on in rounds
+----------------------------
+
+The stage went on from ``drt_iter1.odb`` in the next session, run by make
+with ``ROUTE_FROM`` naming that snapshot, ``ROUTE_ROUNDS="1 2 3 4 5 6 7
+8"``, ``ROUTE_UNTIL`` at 00:55 and ``ROUTE_AT_DEADLINE=finish`` (``8fc77ce``:
+at the deadline the stage writes its checkpoint and ends as after its last
+round, so that make goes on). ``ROUTE_FROM`` was needed because that change
+altered the stage's stamp, so the stage would otherwise have started over
+from the global route; the snapshot's wires do not depend on the changed
+lines, which run only after the rounds. 12 threads, 5,958 s in all, peak
+43.2 GB:
+
+=====================  ===============================================  =============
+Passes                 Violations after each                            Time (s)
+=====================  ===============================================  =============
+incremental            28,805                                           864
+round 1 (7 passes)     8,146, 5,515, 4,495, 3,809, 3,029, 2,324, 2,131  1,401, then
+                                                                        289 to 499
+round 2, first five    1,732, 1,469, 1,304, 1,149, 980                  217 to 280
+=====================  ===============================================  =============
+
+The deadline stopped the rounds after 13 passes (the equivalent of the
+router's pass 14); the stage then checked antennas (none), renamed 74 nets
+apart from instances of the same name and placed 2,418,078 fillers.
+``scripts/drc_summary.py`` on the last pass's report (980): 212 M2 shorts,
+162 M2, 130 M4 and 72 M3 end-of-line keep-out, 52 M4 and 50 M3 shorts, and
+36 on M6 in all. The hot spot over the west SRAMs is gone: 22 M6 markers
+lie west of x = 240 um, against 1,373 after the round passes of
+``c71a47f``'s route, so the supply stacks of ``f63215b`` (two cut rows,
+M6 pads on the routing grid) cleared it. 894 of the 980 lie in x 280 to
+340 um, y 80 to 120 um, the window builder's cluster (629 in the square x
+300 to 320 um, y 100 to 120 um). After the fourth round pass, 3,076 of
+3,809 lay there; the nets they name are the window builder's clock-gate
+enables (``u_window_builder.g_next[*].u_gate.enable``), repair buffers'
+nets and the supply rails.

@@ -19,12 +19,17 @@
 #    the router goes on in its single-step mode: the incremental pass, then the rounds of repair passes
 #    of route_rounds.tcl set by eco_route_rounds.
 #
-# ECO_FROM names the routed database (the route stage's by default). ECO_PARTS lists the parts to run,
+# ECO_FROM names the routed database (the route stage's by default; with ECO_PARTS=route alone, the edits'
+# database below, 6_3_eco_edits.odb). ECO_PARTS lists the parts to run,
 # "vt cells route" by default: "vt" alone leaves every wire as it is and writes 6_3_eco.odb at once, for
 # a layout whose timing is to be judged without another routing pass; "vt cells" stops after the edits
 # and their global route (6_3_eco_edits.odb), ahead of the detailed route. ECO_UNTIL (a time of day, or
 # 'YYYY-mm-dd HH:MM') stops the repair rounds ahead of a pass that would end after it; the stage then ends
 # as after its last round, with the violations left standing in the router's report of its last pass.
+# "route" alone goes on from the edits' database, whose touched nets have lost their wires and hold the
+# incremental global route's guides, so that a route that stopped (DRT-1231, a pin without an access
+# point, with ROUTE_STRIP_PINS naming it) runs again without the swaps and edits being made again; the
+# reports of the swaps and edits (eco_timing.txt, eco_changes.txt) are then those of the run that made them.
 source flow/scripts/setup.tcl
 set eco_from $out/6_2_route.odb
 if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
@@ -39,6 +44,10 @@ foreach part $eco_parts {
         error "ECO_PARTS: unknown part $part (vt, cells, route)"
     }
 }
+set route_only [expr {$eco_parts eq "route"}]
+if {$route_only && !([info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "")} {
+    set eco_from $out/6_3_eco_edits.odb
+}
 read_db $eco_from
 set block [ord::get_db_block]
 source flow/scripts/route_rounds.tcl
@@ -48,6 +57,27 @@ rename_colliding_nets
 source flow/scripts/top_groute_session.tcl
 if {![grt::have_routes]} {
     error "$eco_from holds no global route"
+}
+
+# detailed route of the touched nets and repair passes around them, then antennas, names and fill
+proc eco_route {} {
+    global out min_routing_layer max_routing_layer tree_clock_layers eco_route_rounds fill_cells
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+        -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
+    set_debug_level DRT report 1
+    set until [expr {[info exists ::env(ECO_UNTIL)] ? $::env(ECO_UNTIL) : ""}]
+    lassign [route_rounds $eco_route_rounds $until eco_route] stop pass
+    puts "ECO route: stopped by $stop after the pass equivalent to $pass of the router's schedule"
+    check_antennas -report_file $out/reports/eco_antennas.txt
+    rename_colliding_nets
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    write_db $out/6_3_eco.odb
+}
+if {$route_only} {
+    eco_route
+    exit
 }
 
 # The kit's extraction of the routed wires, as in the finish stage, for both corners. It runs in a
@@ -331,18 +361,4 @@ if {"route" ni $eco_parts} {
     exit
 }
 
-# detailed route of the touched nets and repair passes around them
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock [lindex $tree_clock_layers 0]-[lindex $tree_clock_layers end]
-set_debug_level DRT report 1
-set eco_until [expr {[info exists ::env(ECO_UNTIL)] ? $::env(ECO_UNTIL) : ""}]
-lassign [route_rounds $eco_route_rounds $eco_until eco_route] eco_stop eco_pass
-puts "ECO route: stopped by $eco_stop after the pass equivalent to $eco_pass of the router's schedule"
-check_antennas -report_file $out/reports/eco_antennas.txt
-rename_colliding_nets
-
-# fill
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $out/6_3_eco.odb
+eco_route

@@ -200,8 +200,10 @@ Vt swaps judged on the layout's own extraction (made in a session of its
 own by `flow/scripts/extract_spef.tcl`, since extraction drops the router's
 patches from the database it runs on), then slew buffers and delay cells
 and their route; `ECO_PARTS=vt` by hand stops after the swaps, which
-change no wire, and `ECO_UNTIL` (a time of day) ends the ECO's repair
-rounds ahead of a pass that would end after it. The finish stage reads its database.
+change no wire, `ECO_PARTS=route` goes on from the edits' database
+(`6_3_eco_edits.odb`) with only the route, for a route that stopped on
+`DRT-1231` (with `ROUTE_STRIP_PINS`), and `ECO_UNTIL` (a time of day) ends
+the ECO's repair rounds ahead of a pass that would end after it. The finish stage reads its database.
 
 The test command of the project is `make ci` (through `.ci/run`).
 
