@@ -144,3 +144,57 @@ M6 pads on the routing grid) cleared it. 894 of the 980 lie in x 280 to
 3,809 lay there; the nets they name are the window builder's clock-gate
 enables (``u_window_builder.g_next[*].u_gate.enable``), repair buffers'
 nets and the supply rails.
+
+The ECO stage
+-------------
+
+``make top`` then ran the ECO stage (``top_eco.tcl``, both parts, with
+``ECO_UNTIL`` at 02:30, ``adf5cc4``) on the route's end. Its swaps and
+edits, judged on the layout's own extraction at both corners
+(``reports/eco_timing.txt``):
+
+============================  ========  =========  =========  =========  ==========
+Step                          Setup     TNS (ps)   Hold SS    Hold FF    Pins over
+                              (ps)                 (ps)       (ps)       slew limit
+============================  ========  =========  =========  =========  ==========
+extracted, before             -90.8     -12,426.5  +11.3      -10.8      229
+slew drivers to SLVT (45)     -90.8     -11,909.9  +11.3      -10.8      175
+setup round 1 (2,736 cells)   -30.9     -261.3     -1.4       -12.9      179
+setup round 2 (26 cells)      -19.1     -23.4      -1.4       -12.9      179
+setup rounds 3 and 4 (7)      -19.1     -19.1      -1.4       -12.9      179
+hold cells to RVT (644)       -19.1     -19.1      +8.8       -4.9       174
+slew buffers (19, unrouted)   -19.1     -19.1      +8.8       -4.9       0
+delay cells, 1 round (37)     -19.1     -19.1      +8.8       +5.1       0
+============================  ========  =========  =========  =========  ==========
+
+One setup endpoint stayed at -19.1 ps through the last two swap rounds: a
+path that Vt swaps alone do not mend. 3,352 cells changed flavour; the
+edits touched 112 nets, 56 of which lost their wires.
+
+The ECO's route, its first run on a routed top, did not end:
+
+1. The router's incremental pass stopped after 14 minutes with DRT-1231 on
+   ``u_collector.total[8][12]_reg/SE``, a scan-enable pin, as the route
+   stage's incremental passes had on earlier routes.
+2. ``ECO_PARTS=route`` (``a2610c0``) went on from the edits' database
+   (``6_3_eco_edits.odb``) with that pin's net stripped
+   (``ROUTE_STRIP_PINS``). The incremental pass raised the count from the
+   route's 980 to 10,758 (892 s): 1,609 M6 shorts, 1,377 M4 end-of-line
+   keep-out and 1,052 M4 shorts among them, 3,481 in the square x 300 to
+   320 um, y 100 to 120 um and nearly all in the window builder's cluster,
+   on its clock-gate nets, repair buffers' nets and one of the new slew
+   buffers' nets. Why the incremental pass spread so far from the 112
+   touched nets was not traced. The repair passes took it to 8,508 (1,493
+   s) and 4,359 (534 s); the third stopped 2 min 47 s in with DRT-1231 on
+   ``u_window_builder.g_next[141].stored[0]_reg/SE``. The router in its
+   single-step mode writes the database only at its end, so the passes
+   were lost with the stop.
+3. With no time left in the session for another route, the stage ran with
+   ``ECO_PARTS=vt`` on the route's end, which changes no wire: the swaps
+   alone, whose figures are the table's rows down to the RVT swaps (setup
+   -19.1 ps, hold -4.9 ps at FF and 174 pins over the slew limit on the
+   ECO's estimate). Finish, GDS and the views then ran on that database.
+
+Two things follow for the route rounds (``route_rounds.tcl``): a pin
+without an access point can stop a repair pass, not only the incremental
+one, and a stop loses every pass of the run. Neither is mended yet.
