@@ -659,3 +659,33 @@ give the causes and fixes.
      - 980 router violations after 13 passes (894 in the window builder's cluster, 22 on M6 over the west SRAMs)
      - 1 h 39 min, 12 threads, 43.2 GB peak
      - top_fixed_port
+   * - its ECO, swaps and edits on the route's extraction (make top at adf5cc4)
+     - top
+     - ECO, before its route
+     - -19.1
+     - -19
+     - +5.1
+     - \-
+     - \-
+     - 3,352 Vt swaps, 19 slew buffers, 37 delay cells (estimate); the route of the edits stopped twice on DRT-1231
+     - top_fixed_port
+   * - its ECO with the swaps alone, finish, GDS and views (make top at a2610c0, ECO_PARTS=vt)
+     - top
+     - final
+     - -19.1
+     - -19
+     - -4.9
+     - \-
+     - 980 router violations
+     - finish 141 s, GDS 63 s, views 70 to 89 s a corner
+     - top_fixed_port
+   * - its sign-off run (make signoff-run-top at a2610c0)
+     - top
+     - sign-off run
+     - -19.1
+     - -19
+     - -4.9
+     - \-
+     - DRC 8 of 11 items fail, LVS 115 shorts
+     - IR drop 1.46% and 1.13% (pass); 116 slew pins at SS; flat timing -29.6 ps
+     - top_fixed_port

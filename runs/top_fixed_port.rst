@@ -198,3 +198,80 @@ The ECO's route, its first run on a routed top, did not end:
 Two things follow for the route rounds (``route_rounds.tcl``): a pin
 without an access point can stop a repair pass, not only the incremental
 one, and a stop loses every pass of the run. Neither is mended yet.
+
+Sign-off run
+------------
+
+``make signoff-run-top`` (``signoff run signoff/dne_top.toml -j 8``) on
+this layout, from 03:00 (the route is not clean, so routing, DRC and LVS
+were expected to fail on its violations):
+
+================  ========  =================================================
+Check             Verdict   What failed, and the cause
+================  ========  =================================================
+lock, design,     PASS      gatesim 22 items, equiv and rtl 6 each, bench 14,
+structure,                  coverage 3, mutants 2 (survivor 5 as before),
+equiv, bench,               crossings with ``scan_in`` listed as a static
+coverage,                   crossing
+placement,
+gatesim,
+crossings,
+mutants, rtl,
+grid, power,
+parasitics,
+corners,
+exceptions,
+constrained,
+sdc, macros
+size              OPEN      54,601 cells against 48,000 (pending row)
+lvs               OPEN      115 shorts from the route's violations, among
+                            them signal nets shorted to VDD and to VSS; the
+                            9 shapes missing from the earlier run's GDS are
+                            no longer reported
+drc               OPEN      8 of 11 items fail in the deck's 430 sampled
+                            windows of 2,146: V5 spacing (1,783 markers) and
+                            V7 enclosure by M7 (1,780) at the supply stacks
+                            on the spine's M5 straps, at 5.4 um by 3.6 um
+                            (the two-cut-row stacks of ``f63215b``, which
+                            no earlier sign-off run had judged); M4
+                            horizontal spacing (50), M4 bends (14), M4
+                            vertical spacing (8), M5 spacing (6), M6 bends
+                            (6) and V4 spacing (4) at the route's violations
+                            in the window builder's cluster. The earlier
+                            run's M2 and M3 corner-to-corner and M6 maximum
+                            width markers are not among the failing rules
+electrical        OPEN      116 pins over the 320 ps slew limit at SS in each
+                            mode (worst 456.8 ps at ``_69107_/A2``), 90 at
+                            TT, 147 at FF (worst 432.0 ps at a window
+                            builder clock gate's SE pin); the ECO's slew
+                            buffers were not routed
+slack             FAIL      setup -19.1 ps at SS in func on one endpoint
+                            (``u_sram_l3_1`` ``rd_out[98]`` through a BUFx3
+                            and a BUFx2 on long wires to
+                            ``u_window_builder.current_field[978]_reg/D``);
+                            hold -4.9 ps at FF in func and shift (7
+                            endpoints, -14.3 ps in all, worst
+                            ``g_next[24].stored[11]_reg/QN`` to
+                            ``current_field[1723]_reg/SI``); the pending row
+                            for hold at TT had nothing left under it
+clocks            FAIL      3 of 13,472 clock pins over the 60 ps slew limit
+                            at TT (68.4 ps at ``m_axis_tuser_reg/CLK``), in
+                            both modes; cause not traced
+ir                FAIL      only on the pending row, which had nothing left
+                            under it: static drop 1.46% on VDD and 1.13% on
+                            VSS against 2%, the M8 straps of ``c71a47f``
+                            judged by sign-off for the first time
+================  ========  =================================================
+
+The pending rows now carry these figures: the rows for ir and for hold at
+TT are gone, rows for setup at SS, hold in shift at FF and the clock slew
+at TT are new.
+
+Flat timing of both levels (``make flat-timing`` on the sign-off run's own
+copy of each layout and its SPEF, one corner a session): setup -29.6 ps at
+the slow corner, on the path from ``g_spine[0].u_spine.rst_n_reg`` to
+``g_tile[15].u_tile/rst_q_reg`` (top into tiles; TNS -130.3 ps), which the
+top's own timing with the tile's view does not show as its worst; within
+the tiles +17.9 ps, tiles into the top +197.9 ps. Hold at the fast corner
+-4.9 ps (the top's own paths above), top into tiles +11.3 ps, within tiles
++6.5 ps.

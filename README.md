@@ -26,42 +26,38 @@ sign-off run printed `SIGNOFF PASS dne_tile: 27 passed` with setup +17.9 ps
 and hold +6.5 ps, the figures of the build of `f330bb6`
 (`runs/tile_signoff.txt`).
 
-`make top` rebuilt the top from synthesis with the changed RTL
-(`runs/top_fixed_port.rst`): clock tree -39.7 ps, TNS -275 ps, hold -17.6
-ps; global route without overflow; after its repair, now one pass, -41.9
-ps, TNS -3.8 ns and hold +2.3 ps on the route's estimate. Its detailed
-route (12 threads) stood at 93,566 violations after the router's first pass (26 min) and 29,328 after its second (28 min;
-33,395 on the route of `c71a47f`), and was stopped there to end the
-session. No layout of the current RTL, floorplan and mesh has been
-through the detailed route, the ECO, finish, GDS and a sign-off run yet, and
-no `make signoff` has run both levels to GDS.
+`make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
+to GDS and its hand-off views (`runs/top_fixed_port.rst`): clock tree -39.7
+ps; global route without overflow, -41.9 ps after its repair; the detailed
+route, going on in rounds from its second pass, ended at its deadline after
+13 passes with 980 router violations, 894 of them in the window builder's
+cluster, the west SRAMs' M6 hot spot of earlier routes being gone; the ECO's
+Vt swaps on the layout's extraction (its slew buffers and delay cells could
+not be routed: the router stopped twice on DRT-1231); finish, GDS and the
+views. Its sign-off run (`runs/top_fixed_port.rst`, "Sign-off run") found
+setup -19.1 ps at SS on one SRAM-to-window-builder path, hold -4.9 ps at
+FF (7 endpoints), 116 pins over the slew limit at SS, static IR drop 1.46%
+and 1.13% (passes), DRC failing at the spine's supply stacks
+(V5 spacing, V7 enclosure) and at the route's violations, and LVS on 115
+shorts from those violations; flat timing of both levels found -29.6 ps on
+a reset path into a tile. No `make signoff` has run both levels to GDS.
 
-The last sign-off run of the top (`runs/top_eco.rst`, "Sign-off run") was on
-a by-hand route of an earlier floorplan and mesh, after the ECO's Vt swaps:
-setup met in every mode and corner, hold -15.3 ps at FF, 265 pins over the
-slew limit at SS, a static drop of 2.55% against 2%, and DRC and LVS failing
-on the route's 305 violations. Since then the floorplan turns the SRAM next
-to the island toward it (`9ba99f4`), the ECO extracts in a session of its
-own (`9e8744e`), the mesh's M8 straps lie a quarter pitch either side of the
-tiles' pin centres (`c71a47f`, 1.19% and 1.13% in by-hand drop trials), and
-the spine's and SRAMs' stacks from M5 to M8 have two cut rows with their M6
-and M7 pads on the routing grid (`f63215b`), after make's route of
-`c71a47f` kept 1,373 M6 markers over the west SRAMs through its round passes
-(`runs/top_mesh.rst`). make's route of `f63215b` was stopped after its first
-pass (97,272 violations).
+The last sign-off run before it (`runs/top_eco.rst`, "Sign-off run") was on
+a by-hand route of an earlier floorplan and mesh.
 
 The top's hand-off views (LEF, and Liberty at the slow, typical and fast
 corners) are written by make from its final layout (`make top-views`), and
-`doc/integration.rst` holds the integration notes. The views stage has not
-yet run on a final layout of the top.
+`doc/integration.rst` holds the integration notes. The views stage has run
+once on a final layout of the top, the make build above, whose route is not
+clean; no router has yet reached the abstract's pins under its cover.
 
-![routed top of an earlier floorplan and mesh, after 33 more passes and the ECO's Vt swaps](runs/top_route_c5_eco.png)
+![routed top of the make build of c6ecacf's RTL: route ended at 980 router violations, ECO swaps only](runs/top_final_c6ecacf.png)
 
 Figures come from the runs named beside them (records in `runs/`): the
 tile's from the make build at `5270f66` (tile inputs as at `ea16829`)
 unless marked, the top's from the runs of commits `39b5e99`,
 `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`,
-`ea16829`, `c71a47f`, `f63215b` and `c6ecacf` as marked, the bench's from
+`ea16829`, `c71a47f`, `f63215b`, `c6ecacf` and `a2610c0` as marked, the bench's from
 `a84c23c`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -70,7 +66,7 @@ timing views and the SRAMs' typical-only view.
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted; the same on the build of `f330bb6`, +17.4 and +6.1 ps on the make build of `ea16829`) | `signoff run -j 4` on the tile of `make tile`, `runs/tile_signoff.txt` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the make build at `5270f66`; before, on the builds of `f330bb6` and `ea16829`) | `signoff run signoff/dne_tile.toml -j 4`, `runs/tile_signoff.txt` |
-| top sign-off | SIGNOFF PASS | not signed off; on the route after 33 more passes (305 router violations) with the ECO's Vt swaps, setup met in every mode and corner, clocks, power, gatesim, equiv and rtl pass; hold -15.3 ps at FF (11 endpoints), 265 pins over the slew limit at SS, static IR drop 2.55% against 2%, crossings on `scan_in` (listed since), DRC and LVS (37 shorts) fail; routing, levels, goals and record had not ended (`runs/top_eco.rst`, "Sign-off run"); the earlier run on the ninth pass of another tree in `runs/top_signoff.rst` | `signoff run -j 8` by hand on the layout of `ea16829`'s ECO and finish |
+| top sign-off | SIGNOFF PASS | not signed off; on make's layout of the west port fix (route ended at 980 router violations, ECO swaps only): setup -19.1 ps at SS (one endpoint), hold -4.9 ps at FF (7), 116 pins over the slew limit at SS, 3 clock pins over the clock slew limit at TT, DRC at the spine's supply stacks and the route's violations, LVS on 115 shorts; static IR drop, clocks' other items, timing views, gatesim, equiv, rtl, crossings and the rest pass (`runs/top_fixed_port.rst`, "Sign-off run"); earlier runs in `runs/top_eco.rst` and `runs/top_signoff.rst` | `make signoff-run-top` at `a2610c0` on the layout of `make top` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` on the build of `f330bb6` |
 | top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF; on the heavier clock-layer estimate of `603dc1c`, after the global route and its repair, WNS -5.5 ps, TNS -7 ps, hold +7.5 ps | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst`; the last by hand (`runs/top_route_capacity.rst`) |
 | top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
@@ -78,8 +74,8 @@ timing views and the SRAMs' typical-only view.
 | top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`); extracted after the ninth route pass 15 register clock pins over, worst 76.2 ps | as above, read outside the flow one corner a session; extracted from the sign-off run |
 | top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step; extracted after the ninth route pass 108 of 232 beyond the 47.15 ps bound, worst 55.3 ps | as above |
 | top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more; with part of M6 over the SRAMs kept free (`603dc1c`), none in 47 min 30 s, and 703 guides on M6 across `u_sram_l2_2` against 1,025 | as above; the last by hand (`runs/top_route_capacity.rst`) |
-| top detailed route | no violation | make top of the west port fix: 29,328 router violations after the router's second pass (93,566 after its first), stopped there; before, 305 router violations after 33 passes more than the tenth of `603dc1c`'s route on an earlier floorplan (`runs/top_eco.rst`) | `make top` at `ef9d819` (RTL of `c6ecacf`), `runs/top_fixed_port.rst` |
-| top timing after the route | setup and hold met at every corner | extracted: setup -115.5 ps, TNS -18.8 ns, hold -22.2 ps at FF, 431 pins over the slew limit; after the ECO's Vt swaps setup +4.7 ps, TNS 0, hold +11.9 ps at SS and -15.3 ps at FF, 359 pins over the slew limit (the ECO's own two-corner session) | `top_eco.tcl` of `ea16829` by hand, `runs/top_eco.rst` |
+| top detailed route | no violation | make top of the west port fix: 980 router violations after 13 round passes from the router's second pass (29,328 there), 894 of them in the window builder's cluster, 22 on M6 over the west SRAMs (1,373 on `c71a47f`'s route); before, 305 after 33 passes more than the tenth of `603dc1c`'s route on an earlier floorplan (`runs/top_eco.rst`) | `make top` at `8fc77ce` (RTL of `c6ecacf`), `runs/top_fixed_port.rst` |
+| top timing after the route | setup and hold met at every corner | make build of the west port fix, extracted: setup -90.8 ps, TNS -12.4 ns, hold -10.8 ps at FF, 229 pins over the slew limit; after the ECO's Vt swaps -19.1 ps, TNS -19.1 ps, hold +8.8 ps at SS and -4.9 ps at FF, 174 pins over (the ECO's own two-corner session; sign-off agrees on setup and hold); flat timing of both levels -29.6 ps at the slow corner on a reset path into a tile | `make top` at `a2610c0`, `make flat-timing`, `runs/top_fixed_port.rst` |
 | top global route, new floorplan | no overflow, timing nearly met | none in 42 min 54 s; before repair WNS -67.1 ps, after it +15.1 ps, TNS 0, hold +8.0 ps (route estimate); 647 M6 guides across the weight SRAM against 902 | `make top-groute` at `ea16829`, `runs/top_eco.rst` |
 | top global route, two-row stacks | no overflow, timing nearly met | none in 43 min 22 s; before repair WNS -74.9 ps, TNS -16.7 ns, hold -8.8 ps; after it +15.3 ps, TNS 0, hold +8.0 ps (route estimate); 753 and 771 nets with M6 guides over the SRAM row across x = 170 and 210 um before repair (congestion map `runs/top_congestion_f63215b.png`) | `make top` at `f63215b`, `runs/top_mesh.rst` |
 | top build of the west port fix | no overflow, timing nearly met | clock tree -39.7 ps, TNS -275 ps, hold -17.6 ps; global route without overflow in 32 min 15 s, -93.5 ps, TNS -20.6 ns, hold -9.0 ps before repair; repair's second pass reached -18.8 ps on one endpoint, then kept overflow in its incremental route (GRT-0116); the stage now ends after its first pass (`ef9d819`), which stood at -41.9 ps, TNS -3.8 ns, hold +2.3 ps | `make top` at `c6ecacf`, `runs/top_fixed_port.rst` |
@@ -92,7 +88,7 @@ timing views and the SRAMs' typical-only view.
 | die outline | about 3:1 | 736.1 x 280.8 um, 2.62:1 | top placement |
 | channels between tiles | at most 10 um | 4.32 um | top placement |
 | SLVT share | at most 25% per level | tile 6.1% (routed, build of `f330bb6`), top 7.3% (route of `runs/top_eco.rst` after the ECO's Vt swaps) | `make vt-share` (tile); `scripts/vt_share.tcl` by hand (top) |
-| static IR drop | tile 1.0%, top 2.0% | tile passes sign-off's check; top 2.55% on VDD and 2.11% on VSS on the by-hand route with the ECO's Vt swaps; with the M8 straps of `c71a47f`, 1.19% and 1.13% in by-hand trials, not yet judged by sign-off | sign-off runs; `runs/top_eco.rst`, `runs/top_mesh.rst` |
+| static IR drop | tile 1.0%, top 2.0% | tile passes sign-off's check; top 1.46% on VDD and 1.13% on VSS, passing, on make's layout of the west port fix (2.55% and 2.11% on the earlier by-hand route with the old M8 straps) | sign-off runs; `runs/top_fixed_port.rst`, `runs/top_eco.rst` |
 | scan shift | every chain flushes | tile: 4 chains of 600 or 601 pass (build of `f330bb6`); top: 16 chains of 3,245 pass (scan database of `make top` at `c6ecacf`, netlist written by hand) | `scripts/scan_shift.sh` |
 | coverage, mutants | 90% lines and branches | top 99.5% lines, 98.3% branches (the port slice's skid register is never filled), mutants 96.7% (control 100%) | `signoff run signoff/dne_top.toml --only design,bench,coverage,mutants -j 4` on the bench and RTL of `a84c23c`, `runs/west_port_holds.rst` |
 
@@ -105,50 +101,43 @@ sign-off run that prints SIGNOFF PASS, the top's scan chains, its clock
 trunk and balanced tree, its global route without overflow, an ECO stage on
 the routed top judged on its own extraction, the stages after the route
 (finish, extraction, GDS with a check of every block's place, and now the
-top's abstract and Liberty views), whole sign-off runs of the top on route
-snapshots (setup and the clocks check met on the last one), the project's
+top's abstract and Liberty views), `make top` from synthesis to GDS and
+views on the changed RTL, whole sign-off runs of the top (the last on that
+build; its static IR drop passes), the project's
 own sign-off checks with `make signoff` (`flow/signoff.mk`), and the
 integration notes (`doc/integration.rst`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`):
 
-- The top's layout of the changed RTL. `make top` at `c6ecacf` has been
-  through the global route and its repair, in one pass since `ef9d819`
-  (-41.9 ps, TNS -3.8 ns, hold +2.3 ps), where the second pass's incremental
-  route kept overflow; the cause of that overflow was not traced. Its detailed route
-  was stopped after two passes (29,328 violations); `make top` goes on
-  from `drt_iter1.odb` in rounds of repair passes, which leave out the
-  router's own later passes, unless the snapshots are deleted so that the
-  router's schedule runs again from the global route.
-  Then the detailed route, the ECO, finish, GDS, the views, the top's
-  sign-off run, its flat timing and a whole `make signoff`. The earlier
-  route of `c71a47f` had a hot spot over the west group's SRAMs that its
-  round passes did not move (1,373 of 4,052 markers); the supply stacks'
-  M6 pads are smaller and on the grid since `f63215b`, and whether those
-  markers clear is this route's question. Resuming, the router's
-  incremental pass can stop on a pin without access point (DRT-1231);
-  `ROUTE_STRIP_PINS` names such pins by hand. Passes take 12 to 40 minutes
-  at twelve threads and up to 42 GB.
-- The ECO's second part (slew buffers and delay cells, and their route)
-  has run only up to its edits, on an earlier route's snapshot (no pin over
-  the slew limit and hold +5.0 ps at FF on the estimate). After the Vt part
-  alone, the last sign-off run found hold -15.3 ps at FF on 11 endpoints
-  and 265 pins over the slew limit at SS.
-- DRC on the routed top beyond the router's own violations: in the sampled
-  windows of the last sign-off run, 8,887 M3 and 1,614 M2 corner-to-corner
-  spacing markers between the pads of V2 vias on diagonally neighbouring
-  track points, made by the router, whose own check (`drt::check_drc`) does
-  not report them. No fix yet. Of the 9 database shapes missing from that
-  run's GDS, the one read was lost in the ECO's old extraction; the other
-  eight were not read (`runs/top_mesh.rst`). The M6 maximum-width markers
-  of that run came from stacks under the old 1.6 um M8 straps; the current
-  mesh has not been judged by the deck.
-- The top's static IR drop: 2.55% on VDD and 2.11% on VSS against 2% in
-  the last sign-off run; with the current M8 straps, 1.19% and 1.13% in
-  by-hand trials (`runs/top_mesh.rst`), not yet judged by sign-off.
-- The top's hand-off views: the view stage has run only on copies of the
-  placement and clock-tree databases with estimated parasitics; a router
-  reaching the abstract's pins under its M1 to M8 cover was not tried.
+- The top's layout of the changed RTL is not clean (`runs/top_fixed_port.rst`).
+  Its route ended at its deadline with 980 router violations, 894 of them
+  in the window builder's cluster (x 280 to 340 um, y 80 to 120 um), on
+  that block's clock-gate enables, repair buffers and supply rails: the
+  cluster's density is the next thing to lower. The route's repair rounds
+  (`flow/scripts/route_rounds.tcl`) lose every pass of a run when a pin
+  without an access point (DRT-1231) stops any pass, not only the
+  incremental one, since the router's single-step mode writes the database
+  only at its end; `ROUTE_STRIP_PINS` names such pins by hand. Passes take
+  4 to 25 minutes at twelve threads and up to 44 GB. A whole `make
+  signoff` has not run.
+- The ECO's edits (19 slew buffers, 37 delay cells) have not been routed:
+  their route's incremental pass spread the route's 980 violations to
+  10,758 in the window builder's cluster (cause not traced), and the route
+  stopped twice on DRT-1231. One setup path (an SRAM's read data to the
+  window builder, -19.1 ps) is beyond Vt swaps; the ECO has no sizing
+  step.
+- DRC at the spine's supply stacks: V5 spacing and V7 enclosure by M7 at
+  the two-cut-row stacks of `f63215b` (1,783 and 1,780 markers in the
+  sampled windows), first judged by sign-off in this run; the stacks are
+  to be redrawn (`flow/scripts/top_pdn.tcl`), which rebuilds the top from
+  its grid.
+- Clock slew at TT: 3 clock pins over 60 ps on the routed layout (68.4 ps
+  at `m_axis_tuser_reg/CLK`), cause not traced; flat timing of both
+  levels -29.6 ps on a reset path from the spine into a tile, which the
+  top's timing with the tile's views does not show.
+- The top's hand-off views have run once on a final layout (this build's,
+  not clean); a router reaching the abstract's pins under its M1 to M8
+  cover was not tried.
 - The west port: if the stream buffer ever filled, its term would reach
   `s_axis_tready` two beats late (the buffer never fills in the search of
   `runs/mutant_survivors.rst`); the bench's check of `tready` within
