@@ -263,9 +263,18 @@ ir                FAIL      only on the pending row, which had nothing left
                             judged by sign-off for the first time
 ================  ========  =================================================
 
+The routing check failed 27 of its 31 items on the route's violations
+(162 M2, 130 M4 and 72 M3 end-of-line keep-out, 27 V3 and 16 V4 cut
+spacing among them, nearly all in the window builder's cluster), levels
+and goals passed, and record failed since ``runs/signoff.csv`` holds no
+row for the top (no run of the top has been made with ``--record``). The
+run ended ``SIGNOFF FAIL dne_top (not signed off): 21 passed; failed:
+routing, ir, slack, clocks, record; open: size, drc, lvs, electrical``
+after 5,184 s for its longest check (routing).
+
 The pending rows now carry these figures: the rows for ir and for hold at
 TT are gone, rows for setup at SS, hold in shift at FF and the clock slew
-at TT are new.
+at TT are new, and so are rows for routing and record.
 
 Flat timing of both levels (``make flat-timing`` on the sign-off run's own
 copy of each layout and its SPEF, one corner a session): setup -29.6 ps at

@@ -66,7 +66,7 @@ timing views and the SRAMs' typical-only view.
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted; the same on the build of `f330bb6`, +17.4 and +6.1 ps on the make build of `ea16829`) | `signoff run -j 4` on the tile of `make tile`, `runs/tile_signoff.txt` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the make build at `5270f66`; before, on the builds of `f330bb6` and `ea16829`) | `signoff run signoff/dne_tile.toml -j 4`, `runs/tile_signoff.txt` |
-| top sign-off | SIGNOFF PASS | not signed off; on make's layout of the west port fix (route ended at 980 router violations, ECO swaps only): setup -19.1 ps at SS (one endpoint), hold -4.9 ps at FF (7), 116 pins over the slew limit at SS, 3 clock pins over the clock slew limit at TT, DRC at the spine's supply stacks and the route's violations, LVS on 115 shorts; static IR drop, clocks' other items, timing views, gatesim, equiv, rtl, crossings and the rest pass (`runs/top_fixed_port.rst`, "Sign-off run"); earlier runs in `runs/top_eco.rst` and `runs/top_signoff.rst` | `make signoff-run-top` at `a2610c0` on the layout of `make top` |
+| top sign-off | SIGNOFF PASS | not signed off; on make's layout of the west port fix (route ended at 980 router violations, ECO swaps only): setup -19.1 ps at SS (one endpoint), hold -4.9 ps at FF (7), 116 pins over the slew limit at SS, 3 clock pins over the clock slew limit at TT, DRC at the spine's supply stacks and the route's violations, LVS on 115 shorts, routing on the route's violations, record without a row for the top; gatesim, equiv, rtl, crossings and 17 more checks pass, and the static IR drop is within its limit (its check failed only on the stale pending row) (`runs/top_fixed_port.rst`, "Sign-off run"; excerpt `runs/top_signoff_c6ecacf.txt`); earlier runs in `runs/top_eco.rst` and `runs/top_signoff.rst` | `make signoff-run-top` at `a2610c0` on the layout of `make top` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` on the build of `f330bb6` |
 | top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF; on the heavier clock-layer estimate of `603dc1c`, after the global route and its repair, WNS -5.5 ps, TNS -7 ps, hold +7.5 ps | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst`; the last by hand (`runs/top_route_capacity.rst`) |
 | top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
