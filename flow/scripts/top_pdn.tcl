@@ -73,17 +73,23 @@ add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $strap_layer]
 
 # The default via arrays break the deck's cut spacing on V6 and V8, so the stacks to the mesh and the
 # mesh vias get the pitches that pass.
-# The stacks from the M5 straps up to M8 in the spine and over the SRAMs keep two cut rows, with their M6
-# and M7 pads on the routing grid; the tiles' stacks, which carry their current, keep full arrays. With
-# full arrays (seven rows) each stack left M6 pads 500 to 522 nm tall off the M6 track grid, so each pair
-# of M8 straps took 9 to 10 of the M6 tracks under it at every M5 strap. Over the SRAMs M6 is the only
-# horizontal layer, and the route of c71a47f's stages kept 1,373 M6 markers there after ten passes, 288 of
-# them between signal wires and those pads. Two rows on the grid leave pads of 110 and 118 nm, 3 tracks
-# each. A by-hand drop trial on that build's placement gave the worst SRAM 0.51% and the worst cell 0.57%
-# (0.33% and 0.40% with full arrays), the tiles unchanged at 1.19% (runs/top_mesh.rst).
+# The stacks from the M5 straps up to M8 in the spine and over the SRAMs keep two cut rows; the tiles'
+# stacks, which carry their current, keep full arrays. With full arrays (seven rows) each stack left M6
+# pads 500 to 522 nm tall, so each pair of M8 straps took 9 to 10 of the M6 tracks under it at every M5
+# strap. Over the SRAMs M6 is the only horizontal layer, and the route of c71a47f's stages kept 1,373 M6
+# markers there after ten passes, 288 of them between signal wires and those pads; with two rows the
+# route of c6ecacf kept 22 M6 markers west of the island (runs/top_fixed_port.rst). A by-hand drop trial
+# on c71a47f's placement gave the worst SRAM 0.51% and the worst cell 0.57% with two rows (0.33% and
+# 0.40% with full arrays), the tiles unchanged at 1.19% (runs/top_mesh.rst).
+# Only the M7 pads are put on the M7 tracks (-ongrid M7), 32 nm wide. With the M6 pads on the M6 tracks
+# too, pdngen set the two V5 cuts on adjacent M6 tracks, 32 nm apart against the deck's 33 nm, and moved
+# the M6-to-M7 via 2 nm off the M7-to-M8 via, so that the V7 cuts kept 9 nm of M7 at one end against
+# 11 nm; the sign-off run of c6ecacf's layout found 1,783 and 1,780 such markers. Without it the V5 cuts
+# stand at the 78 nm cut pitch (46 nm apart), and the V6 and V7 cuts share their centres, so that the M6
+# to M7 via's M7 pad holds 11 nm beyond the V7 cuts at both ends (the kit's LEF gives V7 no enclosure).
 set mesh_stack_rows 2
 add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
-    -ongrid {M6 M7}
+    -ongrid {M7}
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch 0.114
 
 # tiles: their own M5 supply pins, reached from the mesh
@@ -94,7 +100,7 @@ add_pdn_connect -grid tiles -layers [list $strap_layer $mesh_lower] -cut_pitch 0
 define_pdn_grid -name srams -macro -cells $macros -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
 add_pdn_connect -grid srams -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
-    -ongrid {M6 M7}
+    -ongrid {M7}
 
 pdngen
 global_connect
