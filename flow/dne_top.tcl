@@ -96,6 +96,14 @@ set place_density 0.40
 # builder's cluster; the first pass then ended at 73,034 against 72,145, but the clock tree stage's setup
 # TNS went from -353 to -117 ps for 0.1% more wire (runs/top_backend.rst).
 set place_padding 1
+# Partial placement blockages for the global placer alone, each {x1 y1 x2 y2 percent} in um, where the
+# percent is the share of the sites left to cells; they are removed before legalization. On c6ecacf's
+# layout the island stood at 35 to 42% cell area in every 10 um bin after placement, but after the clock
+# tree stage (1,401 latency delay buffers, hold buffers and the window builder's gated branches) at 64 to
+# 77% in x 300 to 370 um, y 90 to 120 um, against 40 to 60% elsewhere, and 894 of the route's 980
+# violations lay there (runs/top_fixed_port.rst). Half the sites there are kept free of the placed logic,
+# so that what the clock tree stage adds has room.
+set place_partial_blockages {{300 90 370 120 50}}
 
 # clock tree
 set clock_routing_layers M5-M7

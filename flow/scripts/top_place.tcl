@@ -8,7 +8,19 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # macros stay where the floorplan put them
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set partial_blockages {}
+foreach spec $place_partial_blockages {
+    lassign $spec x1 y1 x2 y2 percent
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $percent
+    lappend partial_blockages $blockage
+}
 global_placement -timing_driven -density $place_density
+foreach blockage $partial_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
