@@ -266,6 +266,88 @@ proc dbu_location {x y} {
     return [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
 }
 
+# Setup: cells on the paths still failing by the setup margin after the swaps get the next larger drive
+# of their own function and Vt, one cell at a time, each kept only where the worst setup slack rises and
+# neither the total negative slack nor the worst hold slack at either corner falls. On c6ecacf's route
+# one path stayed at -19.1 ps through the last two swap rounds, an SRAM output through a BUFx3 and a
+# BUFx2 on long wires (runs/top_fixed_port.rst). Larger cells have other footprints, so they are
+# legalised and their nets routed anew with the other edits. eco_size_rounds rounds, eco_size_paths
+# endpoints a round, the next three larger drives tried for each cell.
+set eco_size_rounds 3
+set eco_size_paths 50
+# the larger drives of a combinational cell, by name: lib cells of the same base name before the drive,
+# the same Vt and the same pins, not barred by the settings' dont_use, by area (each name stands in the
+# library of every corner, and the first library's cell stands for all, as in swap_vt)
+proc first_lib_cell {name} {
+    return [lindex [get_lib_cells */$name] 0]
+}
+proc larger_drives {inst} {
+    global dont_use
+    set ref [get_property $inst ref_name]
+    if {![regexp {^(.+?)x(\d+(?:p\d+)?f?)_ASAP7_75t_(L|R|SL)$} $ref -> family drive vt]} {
+        return {}
+    }
+    # flops, latches and clock gates keep their drive
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $family]} {
+        return {}
+    }
+    set current [first_lib_cell $ref]
+    set pins [lsort [lmap pin [get_lib_pins -of_objects $current] {get_property $pin name}]]
+    set area [get_property $current area]
+    set found [dict create]
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+        set name [get_property $cell name]
+        if {[dict exists $found $name] || ![regexp "^${family}x\\d+(?:p\\d+)?f?_ASAP7_75t_$vt\$" $name]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred || [get_property $cell area] <= $area
+            || [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_property $pin name}]] ne $pins} {
+            continue
+        }
+        dict set found $name [get_property $cell area]
+    }
+    set sorted [lsort -real -stride 2 -index 1 $found]
+    return [dict keys $sorted]
+}
+set resized 0
+for {set round 1} {$round <= $eco_size_rounds} {incr round} {
+    set count 0
+    foreach name [path_instances max slow $eco_setup_margin $eco_size_paths] {
+        set inst [get_cells $name]
+        set original [get_property $inst ref_name]
+        set setup [ps [sta::worst_slack_cmd max]]
+        set tns [ps [sta::total_negative_slack_cmd max]]
+        set hold [expr {min([worst_slack min slow], [worst_slack min fast])}]
+        set kept ""
+        foreach cell [lrange [larger_drives $inst] 0 2] {
+            replace_cell $inst [first_lib_cell $cell]
+            if {[ps [sta::worst_slack_cmd max]] > $setup + 0.05 && [ps [sta::total_negative_slack_cmd max]] >= $tns - 0.05
+                && min([worst_slack min slow], [worst_slack min fast]) >= $hold - 0.05} {
+                set kept $cell
+                break
+            }
+        }
+        if {$kept eq ""} {
+            replace_cell $inst [first_lib_cell $original]
+        } else {
+            puts $changes "resized $name: $original to $kept"
+            incr count
+        }
+    }
+    incr resized $count
+    summary "sizing round $round (unrouted)"
+    if {$count == 0} {
+        break
+    }
+}
+puts $changes "cells resized on setup-failing paths: $resized"
+
 # slew: a buffer on each net still over the limit
 set nets {}
 foreach name [slew_violators] {
