@@ -10,7 +10,14 @@ source flow/scripts/route_rounds.tcl
 # as well, the route goes on in rounds of repair passes of the project's own (route_rounds.tcl) instead of
 # the router's whole schedule, whose first passes on a routed database change little.
 #
-# Without ROUTE_FROM the stage goes on by itself after a stop: a session ends at eight hours, and the
+# Without ROUTE_FROM the router's own schedule runs its first route_schedule_passes passes from the global
+# route, writing a snapshot after each, and the route then goes on in rounds from the last of them, in the
+# same session. On c6ecacf's stages the schedule's first two passes took 26 and 28 minutes (93,566 and
+# 29,328 violations), and the rounds after them, with their incremental pass, took the route to 980
+# violations in 99 minutes more, where the schedule's later passes on earlier stages had spent about two
+# hours before they reached new costs (runs/top_fixed_port.rst, runs/top_backend.rst).
+#
+# Without ROUTE_FROM the stage also goes on by itself after a stop: a session ends at eight hours, and the
 # top's route takes longer (ten passes took three hours on 603dc1c's stages). The stage keeps its
 # snapshots with a copy of its stamp (route_snapshots/inputs.sha, the checksums of its inputs that make
 # writes in 6_2_route.sha). Run again on the same inputs, it reads the latest snapshot, whether a pass of
@@ -23,7 +30,9 @@ source flow/scripts/route_rounds.tcl
 # sign-off run judge the layout as far as it was routed. A sign-off run of such a layout fails its routing,
 # drc and lvs checks on those violations.
 set snapshots $out/route_snapshots
+set route_schedule_passes 2
 set rounds ""
+set schedule 0
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
     read_db $::env(ROUTE_FROM)
     strip_pin_wires
@@ -55,6 +64,8 @@ if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
             file copy $stamp $snapshots/inputs.sha
         }
         read_db $out/6_1_groute.odb
+        set schedule 1
+        set rounds [rounds_after [expr {$route_schedule_passes - 1}]]
     }
 }
 read_libraries
@@ -88,6 +99,14 @@ set_debug_level DRT report 1
 # The debug group 'snapshot' writes the routed database after every pass of the router's schedule
 # (drt_iter<pass>.odb), so that a route cut off by the end of a session is not lost: a pass over the top
 # takes 5 to 40 minutes.
+if {$schedule} {
+    file mkdir $snapshots
+    detailed_route_debug -snapshot_dir $snapshots
+    set_debug_level DRT snapshot 1
+    detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log \
+        -verbose 1 -droute_end_iter $route_schedule_passes
+    set_debug_level DRT snapshot 0
+}
 if {$rounds ne ""} {
     set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : ""}]
     set at_deadline [expr {[info exists ::env(ROUTE_AT_DEADLINE)] ? $::env(ROUTE_AT_DEADLINE) : "stop"}]
