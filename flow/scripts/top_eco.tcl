@@ -348,6 +348,57 @@ for {set round 1} {$round <= $eco_size_rounds} {incr round} {
 }
 puts $changes "cells resized on setup-failing paths: $resized"
 
+# Clock slew: the sign-off run of c6ecacf's layout found 3 clock pins over the 60 ps clock slew limit,
+# which sign-off judges at TT (68.4 ps at m_axis_tuser_reg/CLK); at SS the same pins stood at 71 to 85 ps
+# (the TT slew 0.80 to 0.86 of the SS slew). The ECO reads SS and FF, so a register clock pin over
+# eco_clock_slew_ss at either has the driver of its net take the next larger drive (up to three tried),
+# kept where the pin comes under that slew and neither the worst setup nor the worst hold slack at
+# either corner falls below the lower of its value before and its margin.
+set eco_clock_slew_ss 64
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $eco_clock_slew_ss} {
+        lappend clock_pins $pin
+    }
+}
+puts $changes "register clock pins over $eco_clock_slew_ss ps: [llength $clock_pins]\
+    [lmap pin [lrange $clock_pins 0 9] {get_full_name $pin}]"
+set count 0
+foreach pin $clock_pins {
+    if {[get_property $pin slew_max] <= $eco_clock_slew_ss} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts $changes "clock slew: [get_full_name $pin] left as it is ([llength $driver] drivers)"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set original [get_property $inst ref_name]
+    set setup_floor [expr {min([ps [sta::worst_slack_cmd max]], $eco_setup_margin)}]
+    set hold_floor [expr {min([worst_slack min slow], [worst_slack min fast], $eco_hold_margin)}]
+    set kept ""
+    foreach cell [lrange [larger_drives $inst] 0 2] {
+        replace_cell $inst [first_lib_cell $cell]
+        if {[get_property $pin slew_max] <= $eco_clock_slew_ss && [ps [sta::worst_slack_cmd max]] >= $setup_floor - 0.05
+            && min([worst_slack min slow], [worst_slack min fast]) >= $hold_floor - 0.05} {
+            set kept $cell
+            break
+        }
+    }
+    if {$kept eq ""} {
+        replace_cell $inst [first_lib_cell $original]
+        puts $changes "clock slew: [get_full_name $pin] left at [format %.1f [get_property $pin slew_max]] ps\
+            (driver [get_full_name $inst], $original)"
+    } else {
+        puts $changes "clock slew: [get_full_name $inst] $original to $kept for [get_full_name $pin]\
+            ([format %.1f [get_property $pin slew_max]] ps)"
+        incr count
+    }
+}
+puts $changes "clock drivers resized: $count"
+summary "clock drivers (unrouted)"
+
 # slew: a buffer on each net still over the limit
 set nets {}
 foreach name [slew_violators] {
