@@ -84,6 +84,7 @@ $(top_build)/6_2_route.sha: $(top_build)/6_1_groute.odb FORCE
 	    flow/scripts/net_names.tcl flow/scripts/clock_nets.tcl)
 $(top_build)/6_2_route.odb: LEVEL = dne_top
 $(top_build)/6_2_route.odb: $(top_build)/6_2_route.sha
+	$(call run,route_schedule,env ROUTE_SCHEDULE_ONLY=1 $(OPENROAD) flow/scripts/top_route.tcl)
 	$(call run,route,$(OPENROAD) flow/scripts/top_route.tcl)
 
 # the ECO on the routed database, judged on its extraction (top_eco.tcl)

@@ -10,12 +10,16 @@ source flow/scripts/route_rounds.tcl
 # as well, the route goes on in rounds of repair passes of the project's own (route_rounds.tcl) instead of
 # the router's whole schedule, whose first passes on a routed database change little.
 #
-# Without ROUTE_FROM the router's own schedule runs its first route_schedule_passes passes from the global
-# route, writing a snapshot after each, and the route then goes on in rounds from the last of them, in the
-# same session. On c6ecacf's stages the schedule's first two passes took 26 and 28 minutes (93,566 and
-# 29,328 violations), and the rounds after them, with their incremental pass, took the route to 980
-# violations in 99 minutes more, where the schedule's later passes on earlier stages had spent about two
-# hours before they reached new costs (runs/top_fixed_port.rst, runs/top_backend.rst).
+# Without ROUTE_FROM the stage runs in two sessions (flow/top.mk). In the first (ROUTE_SCHEDULE_ONLY=1)
+# the router's own schedule runs its passes 0 to route_schedule_passes from the global route, writing a
+# snapshot after each, and the session ends. The second reads the last snapshot and goes on in rounds
+# from it. On c6ecacf's stages the schedule's first two passes took 26 and 28 minutes (93,566 and 29,328
+# violations), and the rounds after them, run in a new session from the second pass's snapshot, took the
+# route to 980 violations in 99 minutes more, where the schedule's later passes on earlier stages had
+# spent about two hours before they reached new costs (runs/top_fixed_port.rst, runs/top_backend.rst).
+# Run in the same session as the schedule, the rounds' incremental pass took the route from 24,733
+# violations after pass 2 to 48,889, and the first round's first pass left 29,473
+# (runs/top_cluster_build.rst); why is not traced.
 #
 # Without ROUTE_FROM the stage also goes on by itself after a stop: a session ends at eight hours, and the
 # top's route takes longer (ten passes took three hours on 603dc1c's stages). The stage keeps its
@@ -33,7 +37,12 @@ set snapshots $out/route_snapshots
 set route_schedule_passes 2
 set rounds ""
 set schedule 0
+set schedule_only [expr {[info exists ::env(ROUTE_SCHEDULE_ONLY)] && $::env(ROUTE_SCHEDULE_ONLY) eq "1"}]
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
+    if {$schedule_only} {
+        puts "ROUTE_FROM names a routed snapshot; the schedule's session has nothing to do"
+        exit
+    }
     read_db $::env(ROUTE_FROM)
     strip_pin_wires
     if {[info exists ::env(ROUTE_ROUNDS)]} {
@@ -49,7 +58,10 @@ if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
         && [read_file $stamp] eq [read_file $snapshots/inputs.sha]} {
         lassign [latest_route_snapshot $snapshots] resume pass
     }
-    if {$resume ne ""} {
+    if {$resume ne "" && $schedule_only} {
+        puts "the route has snapshots of these inputs up to $resume; the schedule's session has nothing to do"
+        exit
+    } elseif {$resume ne ""} {
         puts "going on from $resume (pass $pass of the router's schedule or its equivalent)"
         read_db $resume
         strip_pin_wires
@@ -106,6 +118,10 @@ if {$schedule} {
     detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $out/logs/maze.log \
         -verbose 1 -droute_end_iter $route_schedule_passes
     set_debug_level DRT snapshot 0
+    if {$schedule_only} {
+        puts "the schedule's passes 0 to $route_schedule_passes are in $snapshots; the rounds go on in a session of their own"
+        exit
+    }
 }
 if {$rounds ne ""} {
     set until [expr {[info exists ::env(ROUTE_UNTIL)] ? $::env(ROUTE_UNTIL) : ""}]
