@@ -482,7 +482,12 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 puts $changes "hold delay cells ($eco_hold_cell): $count"
 puts $changes "hold endpoints left under the margin without setup room: [llength $left] [lrange $left 0 19]"
 
-# new cells legalised around the locked others, and the touched nets' wires removed
+# New cells legalised around the locked others, and the touched nets' wires removed. The padding is the
+# one that every other stage of the top legalises with (place_padding); without it a delay cell can be
+# legalised abutting the flop whose hold it mends. The routes of c6ecacf's edits and of the build of
+# fe31e28 stopped on DRT-1231 at SI and SE pins of scan flops (runs/top_cluster_build.rst); that the
+# missing padding caused those stops is inferred, not traced.
+set_placement_padding -global -left $place_padding -right $place_padding
 eco_legalize $cells_before
 lassign [eco_remove_touched_wires $cells_before $pins_before] touched removed
 puts $changes "touched nets: $touched, wires removed: $removed"
