@@ -26,6 +26,18 @@ sign-off run printed `SIGNOFF PASS dne_tile: 27 passed` with setup +17.9 ps
 and hold +6.5 ps, the figures of the build of `f330bb6`
 (`runs/tile_signoff.txt`).
 
+This machine is new, and its build folder began empty. `make tile` at
+`f3ba9ff` rebuilt the tile, and its sign-off run again printed `SIGNOFF
+PASS dne_tile: 27 passed` with the same figures (setup +17.861 ps, hold
++6.52 ps). `make top` at `f3ba9ff` rebuilt the top to its clock tree,
+whose figures equal the last build's (-22.28 ps, TNS -578 ps, hold
+-7.18 ps); its global route was still running when the run was stopped
+ahead of the end of the session, so no route, ECO or sign-off of the top
+ran on this machine (`runs/top_new_machine.rst`). The last build before it
+(flow of `fe31e28`, `runs/top_cluster_build.rst`) routed to 29,473
+violations by its deadline, and its ECO's route failed on DRT-0206, so it
+left no finished layout.
+
 `make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
 to GDS and its hand-off views (`runs/top_fixed_port.rst`): clock tree -39.7
 ps; global route without overflow, -41.9 ps after its repair; the detailed
@@ -57,7 +69,7 @@ Figures come from the runs named beside them (records in `runs/`): the
 tile's from the make build at `5270f66` (tile inputs as at `ea16829`)
 unless marked, the top's from the runs of commits `39b5e99`,
 `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`,
-`ea16829`, `c71a47f`, `f63215b`, `c6ecacf` and `a2610c0` as marked, the bench's from
+`ea16829`, `c71a47f`, `f63215b`, `c6ecacf`, `a2610c0`, `fe31e28` and `f3ba9ff` as marked, the bench's from
 `a84c23c`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -109,28 +121,45 @@ integration notes (`doc/integration.rst`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`):
 
+- The route stage now runs the router's schedule and the rounds in two
+  sessions (`f3ba9ff`), after the rounds' incremental pass, run in the
+  schedule's session, took the build of `fe31e28` from 24,733 to 48,889
+  violations (`runs/top_cluster_build.rst`); the change has not run yet.
+  The ECO now legalises its edits with the top's placement padding
+  (`b6f779b`), against the DRT-1231 stops at scan flops' SI and SE pins
+  beside its delay cells; not yet run either. A DRT-0206 stop (broken
+  nets after a pass, seen on the ECO's delay-cell nets) still ends the
+  ECO's route with an error.
+- The window builder's island stays saturated: the partial placement
+  blockage of `eaa6773` changed little in the route, and the global route
+  of `fe31e28`'s build put 5,604 bins at 100% or more; the placer's map
+  puts the demand between the two SRAM groups, with the spine's bands
+  above and below the SRAM rows far lower (`runs/top_new_machine.rst`).
+  The floorplan or the area there is the next thing to change.
+- The spine's supply stacks were redrawn (`5b0f2bc`, V5 cuts 46 nm apart,
+  each M7-to-M8 via centred on the M6-to-M7 via below, read back from the
+  grid), but no sign-off DRC has run on a layout with them.
+
 - The top's layout of the changed RTL is not clean (`runs/top_fixed_port.rst`).
   Its route ended at its deadline with 980 router violations, 894 of them
   in the window builder's cluster (x 280 to 340 um, y 80 to 120 um), on
-  that block's clock-gate enables, repair buffers and supply rails: the
-  cluster's density is the next thing to lower. The route's repair rounds
-  (`flow/scripts/route_rounds.tcl`) lose every pass of a run when a pin
-  without an access point (DRT-1231) stops any pass, not only the
-  incremental one, since the router's single-step mode writes the database
-  only at its end; `ROUTE_STRIP_PINS` names such pins by hand. Passes take
-  4 to 25 minutes at twelve threads and up to 44 GB. A whole `make
-  signoff` has not run.
+  that block's clock-gate enables, repair buffers and supply rails. The
+  route's repair rounds (`flow/scripts/route_rounds.tcl`) now survive a
+  stop on a pin without an access point (DRT-1231) in any pass
+  (`1944824`), four times at most; a pin that stops them again is not
+  cured by stripping its net. Passes take 4 to 28 minutes at twelve
+  threads and up to 44 GB. A whole `make signoff` has not run.
 - The ECO's edits (19 slew buffers, 37 delay cells) have not been routed:
   their route's incremental pass spread the route's 980 violations to
   10,758 in the window builder's cluster (cause not traced), and the route
-  stopped twice on DRT-1231. One setup path (an SRAM's read data to the
-  window builder, -19.1 ps) is beyond Vt swaps; the ECO has no sizing
-  step.
+  stopped twice on DRT-1231. The ECO has since had a sizing step and a
+  clock-driver step (`b890a64`, `fe31e28`; on the build of `fe31e28` its
+  extraction went from -76.4 to -21.9 ps after the swaps), but that
+  build's ECO route failed on DRT-0206 (`runs/top_cluster_build.rst`).
 - DRC at the spine's supply stacks: V5 spacing and V7 enclosure by M7 at
   the two-cut-row stacks of `f63215b` (1,783 and 1,780 markers in the
-  sampled windows), first judged by sign-off in this run; the stacks are
-  to be redrawn (`flow/scripts/top_pdn.tcl`), which rebuilds the top from
-  its grid.
+  sampled windows), first judged by sign-off in this run; redrawn in
+  `5b0f2bc` and not yet judged by sign-off (above).
 - Clock slew at TT: 3 clock pins over 60 ps on the routed layout (68.4 ps
   at `m_axis_tuser_reg/CLK`), cause not traced; flat timing of both
   levels -29.6 ps on a reset path from the spine into a tile, which the
@@ -170,11 +199,13 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make top-rudy`, `make top-congestion` | the placer's routing-demand map of the placed top, and the global router's congestion map, each as a picture, a CSV and a summary outside the macros |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every check of the project's own (`flow/signoff.mk`), summarized in `build/signoff/own_checks.txt` |
 
-The top's route stage (`flow/scripts/top_route.tcl`) saves the database
-after every pass of the router in `build/dne_top/route_snapshots`, with a
-copy of its stamp. Run again by make on the same inputs, it goes on from
-the latest snapshot in rounds of repair passes of
-`flow/scripts/route_rounds.tcl`; `ROUTE_UNTIL` (a time of day) stops the
+The top's route stage (`flow/scripts/top_route.tcl`) runs in two
+sessions: the router's schedule, passes 0 to 2 from the global route, and
+then rounds of repair passes of `flow/scripts/route_rounds.tcl` from the
+schedule's last snapshot. It saves the database after every pass of the
+schedule in `build/dne_top/route_snapshots`, with a copy of its stamp. Run
+again by make on the same inputs, it goes on from the latest snapshot in
+rounds; `ROUTE_UNTIL` (a time of day) stops the
 rounds ahead of a pass that would end after it, writes a checkpoint there
 and fails the stage, so that the next run goes on from it; with
 `ROUTE_AT_DEADLINE=finish` it writes that checkpoint and ends the stage as
