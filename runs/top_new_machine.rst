@@ -59,9 +59,18 @@ um, y 80 to 120 um (40 to 43%): the window builder's logic between the
 two SRAM groups. On the map's picture the bands of the spine above and
 below the SRAM rows, and x 430 to 510 um, stand far lower.
 
-The global route had run 53 minutes at 15:52, in its tenth of 30 extra
-iterations against overflow (the last build's global route ended without
-overflow after 30 min 51 s). The run was stopped there, ahead of the end
-of the session: the route, the ECO, finish, GDS, views and the top's
-sign-off did not run on this machine, and the two-session route of
-``f3ba9ff`` and the padding of ``b6f779b`` are not yet tried.
+The global route ended without overflow after 55 min 25 s (the last
+build's took 30 min 51 s; this machine's stages ran slower throughout,
+with the landing checks beside it for part of the time), with the last
+build's figures to the unit: 2,992,104 um of wire, 5,604 bins outside the
+macros at 100% or more, setup -84.99 ps, TNS -23,757 ps, hold -10.81 ps
+before repair. Its fullest 40 um squares are x 280 to 320 um, y 80 to 160
+um (91 to 93%). By layer, the final congestion report gives M2 37.1%, M3
+21.5%, M4 41.1%, M5 9.9%, M6 37.3% and M7 4.0% of their derated
+resources over the whole die; whether the island's squares are full on
+some layers only was not read.
+
+The run was stopped in the global route's repair, ahead of the end of the
+session: the route, the ECO, finish, GDS, views and the top's sign-off did
+not run on this machine, and the two-session route of ``f3ba9ff`` and the
+padding of ``b6f779b`` are not yet tried.

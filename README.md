@@ -31,9 +31,11 @@ This machine is new, and its build folder began empty. `make tile` at
 PASS dne_tile: 27 passed` with the same figures (setup +17.861 ps, hold
 +6.52 ps). `make top` at `f3ba9ff` rebuilt the top to its clock tree,
 whose figures equal the last build's (-22.28 ps, TNS -578 ps, hold
--7.18 ps); its global route was still running when the run was stopped
-ahead of the end of the session, so no route, ECO or sign-off of the top
-ran on this machine (`runs/top_new_machine.rst`). The last build before it
+-7.18 ps), and then its global route, without overflow and with the
+last build's figures to the unit (2,992,104 um, setup -84.99 ps before
+repair) in 55 min against 31; the run was stopped in the repair that
+follows, ahead of the end of the session, so no route, ECO or sign-off of
+the top ran on this machine (`runs/top_new_machine.rst`). The last build before it
 (flow of `fe31e28`, `runs/top_cluster_build.rst`) routed to 29,473
 violations by its deadline, and its ECO's route failed on DRT-0206, so it
 left no finished layout.
