@@ -21,9 +21,16 @@
 # messages in a file of its own (logs/<name>_pass.txt); on such a stop the router writes what it holds
 # (drt::step_end), the pin's net loses its wires (as with ROUTE_STRIP_PINS below), the router starts its
 # single-step mode again with the incremental pass, and the rounds go on with the pass after the one that
-# stopped. The pins stand in reports/<name>_stripped_pins.txt. Any other stop, or more than
-# route_pin_restarts of these, ends the stage with an error.
-set route_pin_restarts 4
+# stopped. The pins stand in reports/<name>_stripped_pins.txt.
+# A pass can also stop with DRT-0206, the router's connectivity check after a pass: the ECO route of
+# fe31e28's build stopped so on nets of the ECO's delay cells (runs/top_cluster_build.rst). The router
+# writes its routes to the database before that error, and names each broken net only on the session's
+# standard output ("checkConnectivity break, net <name>"), not through its logger, so the names are read
+# from the file that the standard output goes to (the stage's log under make), from where that file
+# stood when the pass began. Those nets lose their wires and the router starts again as after DRT-1231;
+# the nets stand in reports/<name>_stripped_nets.txt. A DRT-0206 stop whose nets cannot be read, any
+# other stop, or more than route_pin_restarts stops of both kinds, ends the stage with an error.
+set route_pin_restarts 6
 
 # the router's base costs of a route shape and of a marked place
 set route_shape_cost 8
@@ -57,7 +64,7 @@ proc route_rounds {rounds until {name route}} {
             error "no costs for route round $round"
         }
     }
-    file delete $out/reports/${name}_stripped_pins.txt
+    file delete $out/reports/${name}_stripped_pins.txt $out/reports/${name}_stripped_nets.txt
     set restarts 0
     set incremental [route_begin $name restarts]
     set last $incremental
@@ -78,7 +85,7 @@ proc route_rounds {rounds until {name route}} {
             set done [expr {3 + 7 * ($round - 1) - $offset}]
             incr pass
             if {$pin ne ""} {
-                puts [format "route round %d offset %d: stopped by DRT-1231 on %s after %d s" $round $offset $pin \
+                puts [format "route round %d offset %d: stopped by %s after %d s" $round $offset [stop_text $pin] \
                     [expr {[clock seconds] - $start}]]
                 if {$deadline ne "" && [clock seconds] + $incremental > $deadline} {
                     set stop "deadline"
@@ -109,8 +116,8 @@ proc route_rounds {rounds until {name route}} {
 # The router's single-step mode started on the database, and its incremental pass, which checks every
 # window and leaves the violations for the rounds: the router holds no violations of a routed database
 # when it starts, so a repair pass would find nothing to rip up (a first trial ended at once with none).
-# Returns the pin of a DRT-1231 stop (the router's state is then written back by route_restart) or "",
-# and the pass's length in seconds.
+# Returns the stop of route_step (the router's state is then written back by route_restart) or "", and
+# the pass's length in seconds.
 proc route_start {name} {
     global out route_shape_cost
     set maze [expr {$name eq "route" ? "maze" : "${name}_maze"}]
@@ -120,15 +127,15 @@ proc route_start {name} {
     set pin [route_step $name 7 0 3 $route_shape_cost 0 $route_shape_cost 0.95 3 1]
     set incremental [expr {[clock seconds] - $start}]
     if {$pin ne ""} {
-        puts [format "route incremental pass: stopped by DRT-1231 on %s after %d s" $pin $incremental]
+        puts [format "route incremental pass: stopped by %s after %d s" [stop_text $pin] $incremental]
     } else {
         puts [format "route incremental pass: %d violations, %d s" [drt::detailed_route_num_drvs] $incremental]
     }
     return [list $pin $incremental]
 }
 
-# route_start until its incremental pass ends, with route_restart after each DRT-1231 stop (counted in
-# the caller's variable); returns the incremental pass's length in seconds
+# route_start until its incremental pass ends, with route_restart after each DRT-1231 or DRT-0206 stop
+# (counted in the caller's variable); returns the incremental pass's length in seconds
 proc route_begin {name count_var} {
     upvar $count_var count
     lassign [route_start $name] pin seconds
@@ -140,31 +147,82 @@ proc route_begin {name count_var} {
 }
 
 # one pass of the single-step mode (drt::step_dr's arguments), its messages kept in logs/<name>_pass.txt;
-# returns the pin of a DRT-1231 stop, or ""; any other stop is an error
+# returns "" after a pass that ended, {pin <instance/pin>} after a DRT-1231 stop and {nets <names>} after
+# a DRT-0206 stop; any other stop is an error
 proc route_step {name args} {
     global out
     set file $out/logs/${name}_pass.txt
     file delete $file
+    set output [standard_output_file]
+    set output_start [file size $output]
     if {[catch {tee -file $file [list drt::step_dr {*}$args]} message]} {
-        if {[file exists $file]
-            && [regexp {DRT-1231\] Pin (\S+) does not have access point} [read_file $file] -> pin]} {
-            return $pin
+        set text [expr {[file exists $file] ? [read_file $file] : ""}]
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            return [list pin $pin]
+        }
+        if {[regexp {DRT-0206\]} "$text $message"]} {
+            flush stdout
+            set nets [broken_nets [read_file $output $output_start]]
+            if {$nets eq ""} {
+                error "route pass stopped on DRT-0206, and no broken net was found in $output"
+            }
+            return [list nets $nets]
         }
         error "route pass stopped: $message"
     }
     return ""
 }
 
-# after a DRT-1231 stop: the router writes what it holds, and the pin's net loses its wires
-proc route_restart {name pin count} {
+# the file that this session's standard output goes to (the router's connectivity check writes there)
+proc standard_output_file {} {
+    set path [file readlink /proc/[pid]/fd/1]
+    if {![file isfile $path]} {
+        error "the standard output ($path) is not a file, so DRT-0206 stops could not be read"
+    }
+    return $path
+}
+
+# the nets that the router's connectivity check names as broken, each once, in the order named
+proc broken_nets {text} {
+    set nets {}
+    foreach {all net} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc stop_text {stop} {
+    lassign $stop kind items
+    if {$kind eq "pin"} {
+        return "DRT-1231 on $items"
+    }
+    return "DRT-0206 on [llength $items] nets ([lindex $items 0] first)"
+}
+
+# after a DRT-1231 or DRT-0206 stop: the router writes what it holds, and the pin's net, or the broken
+# nets, lose their wires
+proc route_restart {name stop count} {
     global out route_pin_restarts
     if {$count > $route_pin_restarts} {
-        error "the route stopped on DRT-1231 more than $route_pin_restarts times (last on $pin)"
+        error "the route stopped on DRT-1231 or DRT-0206 more than $route_pin_restarts times (last by\
+            [stop_text $stop])"
     }
     drt::step_end
-    strip_pin $pin
-    set channel [open $out/reports/${name}_stripped_pins.txt a]
-    puts $channel $pin
+    lassign $stop kind items
+    if {$kind eq "pin"} {
+        strip_pin $items
+        set channel [open $out/reports/${name}_stripped_pins.txt a]
+        puts $channel $items
+        close $channel
+        return
+    }
+    set channel [open $out/reports/${name}_stripped_nets.txt a]
+    foreach net_name $items {
+        strip_net $net_name
+        puts $channel $net_name
+    }
     close $channel
 }
 
@@ -198,8 +256,10 @@ proc latest_route_snapshot {folder} {
     return [list $latest $latest_pass]
 }
 
-proc read_file {path} {
+# a file's text, from the byte offset given
+proc read_file {path {offset 0}} {
     set channel [open $path]
+    seek $channel $offset
     set text [read $channel]
     close $channel
     return $text
@@ -243,4 +303,19 @@ proc strip_pin {line} {
         odb::dbWire_destroy [$net getWire]
     }
     puts "wires removed from [$net getName] (pin $line)"
+}
+
+# one net, by the name that the router gives it: it loses its wires
+proc strip_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "wires removed from [$net getName] (DRT-0206)"
 }
