@@ -20,6 +20,10 @@ source flow/scripts/route_rounds.tcl
 # Run in the same session as the schedule, the rounds' incremental pass took the route from 24,733
 # violations after pass 2 to 48,889, and the first round's first pass left 29,473
 # (runs/top_cluster_build.rst); why is not traced.
+# The schedule ends after its pass 1, as on c6ecacf's stages: its pass 2 took 1,100 s for 27,891 to 24,733
+# violations on fe31e28's stages, where the rounds' incremental pass and first repair pass from the pass 1
+# snapshot of c6ecacf took 29,328 to 8,146 in 2,265 s, and the rounds that follow pass 1 or pass 2 are the
+# same (rounds_after).
 #
 # Without ROUTE_FROM the stage also goes on by itself after a stop: a session ends at eight hours, and the
 # top's route takes longer (ten passes took three hours on 603dc1c's stages). The stage keeps its
@@ -34,7 +38,7 @@ source flow/scripts/route_rounds.tcl
 # sign-off run judge the layout as far as it was routed. A sign-off run of such a layout fails its routing,
 # drc and lvs checks on those violations.
 set snapshots $out/route_snapshots
-set route_schedule_passes 2
+set route_schedule_passes 1
 set rounds ""
 set schedule 0
 set schedule_only [expr {[info exists ::env(ROUTE_SCHEDULE_ONLY)] && $::env(ROUTE_SCHEDULE_ONLY) eq "1"}]
