@@ -143,9 +143,8 @@ foreach key [lsort [dict keys $kinds]] {
     }
 }
 
-# the loads of the box's placement-repair buffers, past other such buffers
-set buffers 0
-set loads [dict create]
+# the placement-repair buffers whose centres lie in the box
+set box_buffers {}
 foreach inst [$block getInsts] {
     if {![string match place* [$inst getName]]} {
         continue
@@ -153,10 +152,15 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
-        continue
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        lappend box_buffers $inst
     }
-    incr buffers
+}
+
+# the loads of the box's placement-repair buffers, past other such buffers
+set buffers [llength $box_buffers]
+set loads [dict create]
+foreach inst $box_buffers {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
@@ -181,16 +185,7 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $loads] {
 # neither such a buffer nor another buffer or inverter, by its instance name where synthesis kept one
 # (registers, macros, inserted cells), else by its net's name and its master, with bit indices taken out
 set roots [dict create]
-foreach inst [$block getInsts] {
-    if {![string match place* [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
-        continue
-    }
+foreach inst $box_buffers {
     set current $inst
     set root ""
     for {set step 0} {$step < 100 && $root eq ""} {incr step} {
