@@ -689,3 +689,33 @@ give the causes and fixes.
      - DRC 8 of 11 items fail, LVS 115 shorts
      - IR drop 1.46% and 1.13% (pass); 116 slew pins at SS; flat timing -29.6 ps
      - top_fixed_port
+   * - global route repair on this machine (make top at 6e8597a, the stages of fe31e28)
+     - top
+     - global route, repaired
+     - -17.0
+     - -191
+     - -6.1
+     - none
+     - \-
+     - 1,807 s
+     - top_two_session_route
+   * - its route, schedule to pass 1, rounds in a second session (make top at 6e8597a, ROUTE_AT_DEADLINE=finish)
+     - top
+     - detailed route, round 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 861 router violations after 11 repair passes (732 over the west SRAMs, 129 in the window builder's cluster)
+     - schedule about 74 min, rounds 7,113 s, 12 threads, 42.5 GB peak
+     - top_two_session_route
+   * - its ECO with the swaps alone, finish, GDS and views (make top at 6e8597a, ECO_PARTS=vt)
+     - top
+     - final
+     - -69.9
+     - -833
+     - -20.4 (FF)
+     - \-
+     - 861 router violations
+     - ECO 1,495 s, finish 189 s, GDS 76 s, views 112 to 143 s a corner
+     - top_two_session_route
