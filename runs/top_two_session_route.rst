@@ -106,3 +106,19 @@ it for memory (39.1 GB resident beside the sign-off run; the side run had
 been marked as the one to stop). It left no figures beyond that line.
 
 The routed top (``make top-final-picture``, reduced): ``runs/top_final_6e8597a.png``.
+
+Sign-off DRC
+------------
+
+``signoff run signoff/dne_top.toml --only drc`` on this layout (1,834 s;
+excerpt ``runs/top_drc_6e8597a.txt``) ran the deck on 430 of the die's
+2,146 windows and failed 12 of 15 items. The supply stacks redrawn in
+``5b0f2bc`` are clean in those windows: V7 enclosure by M7
+(``V7.M7.EN.1``, 1,780 markers at the stacks on ``c6ecacf``'s layout)
+has none, and V5 spacing (1,783 markers there) has 4, all at the route's
+violations over the west SRAMs (x 156 to 171 um, y 144 to 162 um). Every
+other marker stands at the route's violations, in the window builder's
+cluster (x 288 to 316 um, y 111 to 131 um) or over the west SRAMs
+(x 157 to 175 um, y 144 to 164 um): M6 spacing, width and bends, M4
+bends, V4 and V6 spacing. Four pending rows that nothing fails under were
+removed and the others rewritten for this layout (``signoff/pending``).

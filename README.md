@@ -29,16 +29,22 @@ and hold +6.5 ps, the figures of the build of `f330bb6`
 This machine is new, and its build folder began empty. `make tile` at
 `f3ba9ff` rebuilt the tile, and its sign-off run again printed `SIGNOFF
 PASS dne_tile: 27 passed` with the same figures (setup +17.861 ps, hold
-+6.52 ps). `make top` at `f3ba9ff` rebuilt the top to its clock tree,
-whose figures equal the last build's (-22.28 ps, TNS -578 ps, hold
--7.18 ps), and then its global route, without overflow and with the
-last build's figures to the unit (2,992,104 um, setup -84.99 ps before
-repair) in 55 min against 31; the run was stopped in the repair that
-follows, ahead of the end of the session, so no route, ECO or sign-off of
-the top ran on this machine (`runs/top_new_machine.rst`). The last build before it
-(flow of `fe31e28`, `runs/top_cluster_build.rst`) routed to 29,473
-violations by its deadline, and its ECO's route failed on DRT-0206, so it
-left no finished layout.
++6.52 ps). `make top` on this machine (flow of `6e8597a`,
+`runs/top_two_session_route.rst`) repeated the last build's stages to the
+global route and its repair to the unit (-17.02 ps, TNS -191 ps, hold
+-6.05 ps after repair), then ran the router's schedule to its pass 1 in
+one session and the repair rounds from its snapshot in a second: the
+incremental pass left 27,289 violations (48,889 when run in the
+schedule's own session on `fe31e28`'s build), and 11 repair passes took
+the route to 861 by its deadline (980 after 13 on `c6ecacf`'s build).
+Most of the 861 are M6 shorts and spacing over the west SRAMs
+`u_sram_l2_2` and `u_sram_l2_3`; the window builder's cluster keeps 129.
+The ECO's Vt swaps on the layout's extraction left setup -69.9 ps (TNS
+-832.6 ps) and hold +9.8 ps at SS and -20.4 ps at FF; finish, GDS and the
+views followed. Its sign-off DRC run (`runs/top_drc_6e8597a.txt`) found
+the supply stacks redrawn in `5b0f2bc` clean in the deck's 430 sampled
+windows (no V7 enclosure marker, against 1,780 on `c6ecacf`'s layout);
+every marker left stands at the route's violations.
 
 `make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
 to GDS and its hand-off views (`runs/top_fixed_port.rst`): clock tree -39.7
@@ -71,7 +77,7 @@ Figures come from the runs named beside them (records in `runs/`): the
 tile's from the make build at `5270f66` (tile inputs as at `ea16829`)
 unless marked, the top's from the runs of commits `39b5e99`,
 `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`,
-`ea16829`, `c71a47f`, `f63215b`, `c6ecacf`, `a2610c0`, `fe31e28` and `f3ba9ff` as marked, the bench's from
+`ea16829`, `c71a47f`, `f63215b`, `c6ecacf`, `a2610c0`, `fe31e28`, `f3ba9ff` and `6e8597a` as marked, the bench's from
 `a84c23c`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -80,7 +86,7 @@ timing views and the SRAMs' typical-only view.
 | --- | --- | --- | --- |
 | tile clock | 943 ps, setup and hold at every corner and mode | setup +17.9 ps, hold +6.5 ps (sign-off, extracted; the same on the build of `f330bb6`, +17.4 and +6.1 ps on the make build of `ea16829`) | `signoff run -j 4` on the tile of `make tile`, `runs/tile_signoff.txt` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the make build at `5270f66`; before, on the builds of `f330bb6` and `ea16829`) | `signoff run signoff/dne_tile.toml -j 4`, `runs/tile_signoff.txt` |
-| top sign-off | SIGNOFF PASS | not signed off; on make's layout of the west port fix (route ended at 980 router violations, ECO swaps only): setup -19.1 ps at SS (one endpoint), hold -4.9 ps at FF (7), 116 pins over the slew limit at SS, 3 clock pins over the clock slew limit at TT, DRC at the spine's supply stacks and the route's violations, LVS on 115 shorts, routing on the route's violations, record without a row for the top; gatesim, equiv, rtl, crossings and 17 more checks pass, and the static IR drop is within its limit (its check failed only on the stale pending row) (`runs/top_fixed_port.rst`, "Sign-off run"; excerpt `runs/top_signoff_c6ecacf.txt`); earlier runs in `runs/top_eco.rst` and `runs/top_signoff.rst` | `make signoff-run-top` at `a2610c0` on the layout of `make top` |
+| top sign-off | SIGNOFF PASS | not signed off; on make's layout of the west port fix (route ended at 980 router violations, ECO swaps only): setup -19.1 ps at SS (one endpoint), hold -4.9 ps at FF (7), 116 pins over the slew limit at SS, 3 clock pins over the clock slew limit at TT, DRC at the spine's supply stacks and the route's violations, LVS on 115 shorts, routing on the route's violations, record without a row for the top; gatesim, equiv, rtl, crossings and 17 more checks pass, and the static IR drop is within its limit (its check failed only on the stale pending row) (`runs/top_fixed_port.rst`, "Sign-off run"; excerpt `runs/top_signoff_c6ecacf.txt`); earlier runs in `runs/top_eco.rst` and `runs/top_signoff.rst`; DRC alone on make's layout of `6e8597a` (route ended at 861 violations): the redrawn supply stacks clean, 12 of 15 items failing at the route's violations (`runs/top_drc_6e8597a.txt`) | `make signoff-run-top` at `a2610c0` on the layout of `make top`; `signoff run --only drc` at `6e8597a` |
 | tile clock slew | at most 60 ps at SS (the flow's limit) | worst 44.6 ps at SS, 37.6 ps at FF; scan-enable pins at most 45.2 ps at FF | `make clock-check-tile` on the build of `f330bb6` |
 | top clock | 943 ps | after the clock tree and repair WNS -21.7 ps, TNS -70 ps, hold +5.1 ps (placement estimate); after the global route and its repair WNS +15.4 ps, TNS 0, hold +8.0 ps (route estimate; -271.4 ps, -25,437 ps and -9.8 ps before repair); extracted after the ninth route pass WNS -155.0 ps, TNS -31.9 ns (844 endpoints), hold -47.0 ps at SS and -39.9 ps at FF; on the heavier clock-layer estimate of `603dc1c`, after the global route and its repair, WNS -5.5 ps, TNS -7 ps, hold +7.5 ps | tree, route and repair stages of `8c5f6c9`, run by hand on the scan database of `39b5e99`; extracted figures from the sign-off run in `runs/top_signoff.rst`; the last by hand (`runs/top_route_capacity.rst`) |
 | top clock tree | balanced registers, tiles early by their insertion delay | on the global route 785.5 to 857.4 ps from the port, mean 830.0 ps, standard deviation 7.6 ps (1st to 99th percentile 816.6 to 846.0 ps); extracted after the ninth route pass 59.3 ps later on average (derated), 9.8 to 100.4 ps by register | as above |
@@ -88,7 +94,7 @@ timing views and the SRAMs' typical-only view.
 | top clock slew | at most 60 ps at every clock pin (sign-off's limit at the typical corner) | on the global route worst 51.2 ps at the typical corner and 57.8 ps at SS, none over 60 ps (185 over it on the tree of `39b5e99`); extracted after the ninth route pass 15 register clock pins over, worst 76.2 ps | as above, read outside the flow one corner a session; extracted from the sign-off run |
 | top port registers | within sign-off's bound of the mean clock arrival | 202 port registers; the farthest -10.5 ps from the mean after the tree, -10.1 ps at the global route stage's port step; extracted after the ninth route pass 108 of 232 beyond the 47.15 ps bound, worst 55.3 ps | as above |
 | top global route | no overflow | none, clock nets on M4 to M7, timing-aware layer assignment; 31,966 gcells outside the macros at 90% usage or more; with part of M6 over the SRAMs kept free (`603dc1c`), none in 47 min 30 s, and 703 guides on M6 across `u_sram_l2_2` against 1,025 | as above; the last by hand (`runs/top_route_capacity.rst`) |
-| top detailed route | no violation | make top of the west port fix: 980 router violations after 13 round passes from the router's second pass (29,328 there), 894 of them in the window builder's cluster, 22 on M6 over the west SRAMs (1,373 on `c71a47f`'s route); before, 305 after 33 passes more than the tenth of `603dc1c`'s route on an earlier floorplan (`runs/top_eco.rst`) | `make top` at `8fc77ce` (RTL of `c6ecacf`), `runs/top_fixed_port.rst` |
+| top detailed route | no violation | make top at `6e8597a`: 861 router violations after 11 repair passes from the router's pass 1 in a second session, 732 of them over the west SRAMs (615 on M6), 129 in the window builder's cluster (x 260 to 400 um, y 80 to 180 um) (`runs/top_two_session_route.rst`); make top of the west port fix: 980 router violations after 13 round passes from the router's second pass (29,328 there), 894 of them in the window builder's cluster, 22 on M6 over the west SRAMs (1,373 on `c71a47f`'s route); before, 305 after 33 passes more than the tenth of `603dc1c`'s route on an earlier floorplan (`runs/top_eco.rst`) | `make top` at `8fc77ce` (RTL of `c6ecacf`), `runs/top_fixed_port.rst` |
 | top timing after the route | setup and hold met at every corner | make build of the west port fix, extracted: setup -90.8 ps, TNS -12.4 ns, hold -10.8 ps at FF, 229 pins over the slew limit; after the ECO's Vt swaps -19.1 ps, TNS -19.1 ps, hold +8.8 ps at SS and -4.9 ps at FF, 174 pins over (the ECO's own two-corner session; sign-off agrees on setup and hold); flat timing of both levels -29.6 ps at the slow corner on a reset path into a tile | `make top` at `a2610c0`, `make flat-timing`, `runs/top_fixed_port.rst` |
 | top global route, new floorplan | no overflow, timing nearly met | none in 42 min 54 s; before repair WNS -67.1 ps, after it +15.1 ps, TNS 0, hold +8.0 ps (route estimate); 647 M6 guides across the weight SRAM against 902 | `make top-groute` at `ea16829`, `runs/top_eco.rst` |
 | top global route, two-row stacks | no overflow, timing nearly met | none in 43 min 22 s; before repair WNS -74.9 ps, TNS -16.7 ns, hold -8.8 ps; after it +15.3 ps, TNS 0, hold +8.0 ps (route estimate); 753 and 771 nets with M6 guides over the SRAM row across x = 170 and 210 um before repair (congestion map `runs/top_congestion_f63215b.png`) | `make top` at `f63215b`, `runs/top_mesh.rst` |
@@ -112,7 +118,8 @@ change since for the west port's header holds, `c6ecacf`), the testbenches,
 the latency and four-state reset checks (run again on the changed RTL), both
 levels through placement, the tile through routing, GDS, views and a
 sign-off run that prints SIGNOFF PASS, the top's scan chains, its clock
-trunk and balanced tree, its global route without overflow, an ECO stage on
+trunk and balanced tree, its supply stacks (clean in sign-off DRC's
+sampled windows on the layout of `6e8597a`), its global route without overflow, an ECO stage on
 the routed top judged on its own extraction, the stages after the route
 (finish, extraction, GDS with a check of every block's place, and now the
 top's abstract and Liberty views), `make top` from synthesis to GDS and
@@ -123,25 +130,34 @@ integration notes (`doc/integration.rst`).
 
 Open (each miss of a sign-off check is a row of `signoff/pending`):
 
-- The route stage now runs the router's schedule and the rounds in two
-  sessions (`f3ba9ff`), after the rounds' incremental pass, run in the
-  schedule's session, took the build of `fe31e28` from 24,733 to 48,889
-  violations (`runs/top_cluster_build.rst`); the change has not run yet.
-  The ECO now legalises its edits with the top's placement padding
-  (`b6f779b`), against the DRT-1231 stops at scan flops' SI and SE pins
-  beside its delay cells; not yet run either. A DRT-0206 stop (broken
-  nets after a pass, seen on the ECO's delay-cell nets) still ends the
-  ECO's route with an error.
-- The window builder's island stays saturated: the partial placement
-  blockage of `eaa6773` changed little in the route, and the global route
-  of `fe31e28`'s build put 5,604 bins at 100% or more; the placer's map
-  puts the demand between the two SRAM groups, with the spine's bands
-  above and below the SRAM rows far lower (`runs/top_new_machine.rst`).
-  The floorplan or the area there is the next thing to change.
-- The spine's supply stacks were redrawn (`5b0f2bc`, V5 cuts 46 nm apart,
-  each M7-to-M8 via centred on the M6-to-M7 via below, read back from the
-  grid), but no sign-off DRC has run on a layout with them.
-
+- The top's route of `6e8597a` (two sessions, schedule to pass 1) ended
+  at its deadline with 861 violations after 11 repair passes, falling by
+  1 to 5% a pass at the end (`runs/top_two_session_route.rst`); its
+  checkpoint `route_snapshots/rounds_pass12.odb` can be routed on. 732 of
+  them stand in x 140 to 240 um, y 140 to 180 um, over `u_sram_l2_2`
+  and `u_sram_l2_3` (615 on M6), which the route of `c6ecacf` had cleared; the cause
+  (the partial blockage moving logic west, or the redrawn stacks) is not
+  traced. A second run going on from the checkpoint was stopped by the
+  kernel for memory beside the sign-off DRC run.
+- The ECO's cell edits have not run since `b6f779b` (placement padding at
+  their legalisation, against DRT-1231 stops at scan pins) and `83baf4f`
+  (a DRT-0206 stop now strips the broken nets and starts again); this
+  build's ECO made Vt swaps only and left setup -69.9 ps and hold
+  -20.4 ps at FF on its extraction.
+- The window builder's island: at global route its cluster's horizontal
+  layers are full (M6 92%, M4 77% of their tracks) while M5 and M7 carry
+  21% and 27%, and half of its horizontal wire is nets of 60 to 150 um
+  behind repair buffers of many buses crossing west to east
+  (`runs/top_island_demand.rst`). With the partial blockage of
+  `eaa6773` the cluster kept 129 of this build's route violations,
+  against 894 on `c6ecacf`'s build without it. A
+  floorplan that takes buses out of the cluster (the weight SRAM beside
+  the decoder, the spine's drive registers apart from the window builder)
+  is not tried, and changes the plan of record.
+- Sign-off DRC of that layout: 12 of 15 items fail, all at the route's
+  violations (M6 spacing, width and bends, M4 bends, V4, V5 and V6
+  spacing); the redrawn supply stacks pass in the sampled windows. The
+  other sign-off checks of the top were last run on `c6ecacf`'s layout.
 - The top's layout of the changed RTL is not clean (`runs/top_fixed_port.rst`).
   Its route ended at its deadline with 980 router violations, 894 of them
   in the window builder's cluster (x 280 to 340 um, y 80 to 120 um), on
@@ -157,11 +173,8 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   stopped twice on DRT-1231. The ECO has since had a sizing step and a
   clock-driver step (`b890a64`, `fe31e28`; on the build of `fe31e28` its
   extraction went from -76.4 to -21.9 ps after the swaps), but that
-  build's ECO route failed on DRT-0206 (`runs/top_cluster_build.rst`).
-- DRC at the spine's supply stacks: V5 spacing and V7 enclosure by M7 at
-  the two-cut-row stacks of `f63215b` (1,783 and 1,780 markers in the
-  sampled windows), first judged by sign-off in this run; redrawn in
-  `5b0f2bc` and not yet judged by sign-off (above).
+  build's ECO route failed on DRT-0206 (`runs/top_cluster_build.rst`),
+  which the rounds now handle (`83baf4f`, not yet met in a run).
 - Clock slew at TT: 3 clock pins over 60 ps on the routed layout (68.4 ps
   at `m_axis_tuser_reg/CLK`), cause not traced; flat timing of both
   levels -29.6 ps on a reset path from the spine into a tile, which the
