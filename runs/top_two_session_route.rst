@@ -105,6 +105,16 @@ incremental pass stood at 370 violations at 30% when the kernel stopped
 it for memory (39.1 GB resident beside the sign-off run; the side run had
 been marked as the one to stop). It left no figures beyond that line.
 
+Started again by hand after the sign-off run (``ROUTE_UNTIL`` at 22:10),
+its incremental pass stopped after 516 s on DRT-1231 at
+``u_window_builder.current_field[1021]_reg/SI``, a scan pin whose net the
+checkpoint holds routed; the rounds stripped that net's wires and started
+again, and the second incremental pass stood at 1,358 violations at 70%
+when it was stopped by hand ahead of the end of the session. Going on
+from this checkpoint therefore meets the same pin stop and the same
+spread of the incremental pass that earlier routed databases showed
+(``runs/top_fixed_port.rst``).
+
 The routed top (``make top-final-picture``, reduced): ``runs/top_final_6e8597a.png``.
 
 Sign-off DRC
