@@ -16,8 +16,7 @@ and results leave on a 64-bit valid-only stream at the east edge.
 
 The block is not signed off. The RTL was frozen at commit `675c621` and
 has changed once since: `c6ecacf` holds packet headers at the west port on
-`s_axis_tready` itself, after the bench run `header_holds` showed the port
-taking each held header and the beat after it (`runs/west_port_holds.rst`).
+`s_axis_tready` itself (`runs/west_port_holds.rst`).
 The tile's RTL is unchanged.
 
 The tile is signed off at its level. Rebuilt by `make tile` from an empty
@@ -40,21 +39,20 @@ the route to 861 by its deadline (980 after 13 on `c6ecacf`'s build).
 Most of the 861 are M6 shorts and spacing over the west SRAMs
 `u_sram_l2_2` and `u_sram_l2_3`; the window builder's cluster keeps 129.
 The ECO's Vt swaps on the layout's extraction left setup -69.9 ps (TNS
--832.6 ps) and hold +9.8 ps at SS and -20.4 ps at FF; finish, GDS and the
-views followed. Its sign-off DRC run (`runs/top_drc_6e8597a.txt`) found
+-832.6 ps) and hold +9.8 ps at SS and -20.4 ps at FF; finish and GDS
+followed. Its sign-off DRC run (`runs/top_drc_6e8597a.txt`) found
 the supply stacks redrawn in `5b0f2bc` clean in the deck's 430 sampled
 windows (no V7 enclosure marker, against 1,780 on `c6ecacf`'s layout);
 every marker left stands at the route's violations.
 
 `make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
-to GDS and its hand-off views (`runs/top_fixed_port.rst`): clock tree -39.7
+to GDS (`runs/top_fixed_port.rst`): clock tree -39.7
 ps; global route without overflow, -41.9 ps after its repair; the detailed
 route, going on in rounds from its second pass, ended at its deadline after
 13 passes with 980 router violations, 894 of them in the window builder's
 cluster, the west SRAMs' M6 hot spot of earlier routes being gone; the ECO's
 Vt swaps on the layout's extraction (its slew buffers and delay cells could
-not be routed: the router stopped twice on DRT-1231); finish, GDS and the
-views. Its sign-off run (`runs/top_fixed_port.rst`, "Sign-off run") found
+not be routed: the router stopped twice on DRT-1231); finish and GDS. Its sign-off run (`runs/top_fixed_port.rst`, "Sign-off run") found
 setup -19.1 ps at SS on one SRAM-to-window-builder path, hold -4.9 ps at
 FF (7 endpoints), 116 pins over the slew limit at SS, static IR drop 1.46%
 and 1.13% (passes), DRC failing at the spine's supply stacks
@@ -67,9 +65,11 @@ a by-hand route of an earlier floorplan and mesh.
 
 The top's hand-off views (LEF, and Liberty at the slow, typical and fast
 corners) are written by make from its final layout (`make top-views`), and
-`doc/integration.rst` holds the integration notes. The views stage has run
-once on a final layout of the top, the make build above, whose route is not
-clean; no router has yet reached the abstract's pins under its cover.
+`doc/integration.rst` holds the integration notes. They have been written
+from two final layouts of the top, neither with a clean route: that of
+`make top` at `a2610c0` (RTL of `c6ecacf`, setup -19.1 ps after the ECO's
+swaps) and that of `make top` at `6e8597a` (setup -69.9 ps); no router has yet reached the abstract's
+pins under its cover.
 
 ![routed top of the make build of c6ecacf's RTL: route ended at 980 router violations, ECO swaps only](runs/top_final_c6ecacf.png)
 
@@ -179,9 +179,8 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   at `m_axis_tuser_reg/CLK`), cause not traced; flat timing of both
   levels -29.6 ps on a reset path from the spine into a tile, which the
   top's timing with the tile's views does not show.
-- The top's hand-off views have run once on a final layout (this build's,
-  not clean); a router reaching the abstract's pins under its M1 to M8
-  cover was not tried.
+- A router reaching the top abstract's pins under its M1 to M8 cover was
+  not tried.
 - The west port: if the stream buffer ever filled, its term would reach
   `s_axis_tready` two beats late (the buffer never fills in the search of
   `runs/mutant_survivors.rst`); the bench's check of `tready` within
