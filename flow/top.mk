@@ -31,7 +31,7 @@ $(top_build)/2_2_pins.odb: $(top_build)/2_2_pins.sha
 	$(call run,pins,$(OPENROAD) flow/scripts/top_pins.tcl)
 
 $(top_build)/3_pdn.sha: $(top_build)/2_2_pins.odb FORCE
-	$(call stamp,$< $(call settings,dne_top) flow/scripts/top_pdn.tcl)
+	$(call stamp,$< $(call settings,dne_top) flow/scripts/top_pdn.tcl flow/scripts/supply_stacks.tcl)
 $(top_build)/3_pdn.odb: LEVEL = dne_top
 $(top_build)/3_pdn.odb: $(top_build)/3_pdn.sha
 	$(call run,pdn,$(OPENROAD) flow/scripts/top_pdn.tcl)

@@ -73,23 +73,22 @@ add_pdn_connect -grid core -layers [list [lindex $rail_layers end] $strap_layer]
 
 # The default via arrays break the deck's cut spacing on V6 and V8, so the stacks to the mesh and the
 # mesh vias get the pitches that pass.
-# The stacks from the M5 straps up to M8 in the spine and over the SRAMs keep two cut rows; the tiles'
-# stacks, which carry their current, keep full arrays. With full arrays (seven rows) each stack left M6
-# pads 500 to 522 nm tall, so each pair of M8 straps took 9 to 10 of the M6 tracks under it at every M5
-# strap. Over the SRAMs M6 is the only horizontal layer, and the route of c71a47f's stages kept 1,373 M6
-# markers there after ten passes, 288 of them between signal wires and those pads; with two rows the
-# route of c6ecacf kept 22 M6 markers west of the island (runs/top_fixed_port.rst). A by-hand drop trial
-# on c71a47f's placement gave the worst SRAM 0.51% and the worst cell 0.57% with two rows (0.33% and
-# 0.40% with full arrays), the tiles unchanged at 1.19% (runs/top_mesh.rst).
-# Only the M7 pads are put on the M7 tracks (-ongrid M7), 32 nm wide. With the M6 pads on the M6 tracks
-# too, pdngen set the two V5 cuts on adjacent M6 tracks, 32 nm apart against the deck's 33 nm, and moved
-# the M6-to-M7 via 2 nm off the M7-to-M8 via, so that the V7 cuts kept 9 nm of M7 at one end against
-# 11 nm; the sign-off run of c6ecacf's layout found 1,783 and 1,780 such markers. Without it the V5 cuts
-# stand at the 78 nm cut pitch (46 nm apart), and the V6 and V7 cuts share their centres, so that the M6
-# to M7 via's M7 pad holds 11 nm beyond the V7 cuts at both ends (the kit's LEF gives V7 no enclosure).
-set mesh_stack_rows 2
-add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
-    -ongrid {M7}
+# The stacks from the M5 straps up to M8 in the spine and over the SRAMs have one cut on each layer; the
+# tiles' stacks, which carry their current, keep full arrays. Over the SRAMs M6 is the only horizontal
+# layer, and every pad taller than a wire closes M6 tracks: the kit's spacing table asks 72 nm from a
+# shape over 32 nm wide. Full arrays (seven rows, pads 500 to 522 nm tall) left the route of c71a47f's
+# stages 1,373 M6 markers over the west SRAMs; two rows with the pads on the M6 grid left 22 (route of
+# c6ecacf, runs/top_fixed_port.rst), but set the two V5 cuts 32 nm apart (the deck wants 33) and the V7
+# cuts 9 nm from the M7 pad's end (11 wanted): 1,783 and 1,780 sign-off markers. Two rows off the M6 grid
+# (5b0f2bc) passed the deck, but their 132 nm pads, 18 nm off the tracks, each closed five M6 tracks by that table, and
+# the route of 6e8597a kept 732 markers over the west SRAMs, 615 of them on M6
+# (runs/top_two_session_route.rst). Now each stack has one cut a layer, with its V5 and V6 cuts on an M6
+# track and M7 track (-ongrid), and reshape_single_cut_stacks (supply_stacks.tcl) redraws pdngen's
+# minimum-area patches as one-track pads: each stack closes one M6 track. The drop through one cut
+# instead of two at these stacks (one each 5.4 by 3.6 um) has not been measured; the sign-off drop check
+# judges it.
+add_pdn_connect -grid core -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows 1 \
+    -ongrid {M6 M7}
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch 0.114
 
 # tiles: their own M5 supply pins, reached from the mesh
@@ -99,10 +98,13 @@ add_pdn_connect -grid tiles -layers [list $strap_layer $mesh_lower] -cut_pitch 0
 # SRAMs: their M4 supply pins, crossed by the spine straps
 define_pdn_grid -name srams -macro -cells $macros -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
-add_pdn_connect -grid srams -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows $mesh_stack_rows \
-    -ongrid {M7}
+add_pdn_connect -grid srams -layers [list $strap_layer $mesh_lower] -cut_pitch 0.078 -max_rows 1 \
+    -ongrid {M6 M7}
 
 pdngen
+source flow/scripts/supply_stacks.tcl
+reshape_single_cut_stacks
+puts "single-cut supply stacks checked: [check_single_cut_stacks]"
 global_connect
 
 write_db $out/3_pdn.odb
