@@ -719,3 +719,13 @@ give the causes and fixes.
      - 861 router violations
      - ECO 1,495 s, finish 189 s, GDS 76 s, views 112 to 143 s a corner
      - top_two_session_route
+   * - global route and its repair (make top at 90d5845, single-cut supply stacks)
+     - top
+     - global route, repaired
+     - -21.3
+     - -288
+     - +3.2
+     - none
+     - \-
+     - global route 34 min 29 s, repair 1,629 s
+     - top_single_cut_stacks

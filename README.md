@@ -45,6 +45,18 @@ the supply stacks redrawn in `5b0f2bc` clean in the deck's 430 sampled
 windows (no V7 enclosure marker, against 1,780 on `c6ecacf`'s layout);
 every marker left stands at the route's violations.
 
+The 732 violations over the west SRAMs come from the supply stacks of
+`5b0f2bc`: their 132 nm M6 pads, off the M6 tracks, close five tracks
+each by the kit's spacing table, where M6 is the only horizontal layer
+(`runs/top_single_cut_stacks.rst`). `90d5845` gives the spine's and SRAMs'
+stacks one cut a layer on the M6 and M7 tracks, with one-track pads
+checked at each of the 5,924 stacks, which leaves 1,288 free M6 tracks
+over the two west SRAMs against 1,198. `make top` at `90d5845` reran from
+the grid stage: global route without overflow (34 min 29 s), -21.3 ps,
+TNS -288 ps and hold +3.2 ps after its repair; the router's schedule was
+running when this status was written. The sign-off DRC has not yet seen
+the new stacks.
+
 `make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
 to GDS (`runs/top_fixed_port.rst`): clock tree -39.7
 ps; global route without overflow, -41.9 ps after its repair; the detailed
@@ -77,7 +89,7 @@ Figures come from the runs named beside them (records in `runs/`): the
 tile's from the make build at `5270f66` (tile inputs as at `ea16829`)
 unless marked, the top's from the runs of commits `39b5e99`,
 `8c5e887`, `8c5f6c9`, `39ccf98`, `3354a5e`, `603dc1c`, `f96a6d1`,
-`ea16829`, `c71a47f`, `f63215b`, `c6ecacf`, `a2610c0`, `fe31e28`, `f3ba9ff` and `6e8597a` as marked, the bench's from
+`ea16829`, `c71a47f`, `f63215b`, `c6ecacf`, `a2610c0`, `fe31e28`, `f3ba9ff`, `6e8597a` and `90d5845` as marked, the bench's from
 `a84c23c`. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and 30 ps setup uncertainty; the top's figures rest on the tile's
 timing views and the SRAMs' typical-only view.
@@ -118,8 +130,7 @@ change since for the west port's header holds, `c6ecacf`), the testbenches,
 the latency and four-state reset checks (run again on the changed RTL), both
 levels through placement, the tile through routing, GDS, views and a
 sign-off run that prints SIGNOFF PASS, the top's scan chains, its clock
-trunk and balanced tree, its supply stacks (clean in sign-off DRC's
-sampled windows on the layout of `6e8597a`), its global route without overflow, an ECO stage on
+trunk and balanced tree, its global route without overflow, an ECO stage on
 the routed top judged on its own extraction, the stages after the route
 (finish, extraction, GDS with a check of every block's place, and now the
 top's abstract and Liberty views), `make top` from synthesis to GDS and
@@ -132,13 +143,13 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
 
 - The top's route of `6e8597a` (two sessions, schedule to pass 1) ended
   at its deadline with 861 violations after 11 repair passes, falling by
-  1 to 5% a pass at the end (`runs/top_two_session_route.rst`); its
-  checkpoint `route_snapshots/rounds_pass12.odb` can be routed on. 732 of
-  them stand in x 140 to 240 um, y 140 to 180 um, over `u_sram_l2_2`
-  and `u_sram_l2_3` (615 on M6), which the route of `c6ecacf` had cleared; the cause
-  (the partial blockage moving logic west, or the redrawn stacks) is not
-  traced. A second run going on from the checkpoint was stopped by the
-  kernel for memory beside the sign-off DRC run.
+  1 to 5% a pass at the end (`runs/top_two_session_route.rst`). 732 of
+  them stand over `u_sram_l2_2` and `u_sram_l2_3` (615 on M6), traced to
+  the off-grid pads of that build's supply stacks; the single-cut stacks
+  of `90d5845` are in `make top`, whose route had not ended when this
+  status was written. Neither their effect on the route nor their pass
+  in the sign-off DRC and drop checks is known yet
+  (`runs/top_single_cut_stacks.rst`).
 - The ECO's cell edits have not run since `b6f779b` (placement padding at
   their legalisation, against DRT-1231 stops at scan pins) and `83baf4f`
   (a DRT-0206 stop now strips the broken nets and starts again); this
@@ -156,7 +167,8 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
   is not tried, and changes the plan of record.
 - Sign-off DRC of that layout: 12 of 15 items fail, all at the route's
   violations (M6 spacing, width and bends, M4 bends, V4, V5 and V6
-  spacing); the redrawn supply stacks pass in the sampled windows. The
+  spacing); that layout's two-row supply stacks passed in the sampled
+  windows. The
   other sign-off checks of the top were last run on `c6ecacf`'s layout.
 - The top's layout of the changed RTL is not clean (`runs/top_fixed_port.rst`).
   Its route ended at its deadline with 980 router violations, 894 of them
