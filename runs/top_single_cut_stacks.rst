@@ -97,7 +97,8 @@ The grid change reran the top from its grid stage:
 - Placement 8 min, scan, clock tree.
 - Global route without overflow in 34 min 29 s: 2,974,910 um, against
   2,992,104 um and 55 min 25 s on ``6e8597a``'s stages. M6 resources
-  rose from 4,377,472 to 4,389,328. Before repair: -74.40 ps, TNS
+  rose from 4,377,472 to 4,389,328. Its congestion map is
+  ``runs/top_congestion_90d5845.png``. Before repair: -74.40 ps, TNS
   -21.5 ns, hold -11.01 ps.
 - The global route's repair (1,629 s): -21.30 ps, TNS -288.14 ps, hold
   +3.17 ps, against -17.02 ps, -191.21 ps and -6.05 ps on ``6e8597a``'s
