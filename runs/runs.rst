@@ -729,3 +729,13 @@ give the causes and fixes.
      - \-
      - global route 34 min 29 s, repair 1,629 s
      - top_single_cut_stacks
+   * - its route from the pass 1 snapshot, stopped by hand (make top at 90d5845)
+     - top
+     - detailed route, 4 repair passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,309 router violations (892 over the west SRAMs, 382 in the window builder's cluster)
+     - schedule 73 min, rounds 4,985 s to the stop, 40.8 GB peak
+     - top_single_cut_stacks

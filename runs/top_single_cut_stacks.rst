@@ -109,6 +109,26 @@ The grid change reran the top from its grid stage:
   58.0%. The demand is about the same; what changed is the M6 left to
   the detailed router.
 
-The router's schedule started at 02:55 in this session; the route and the
-stages after it had not ended when this record was written, and their
-figures belong to the next record.
+The router's schedule started at 02:55 in this session:
+
+- Pass 0: 91,933 violations in 34 min 57 s, peak 38.4 GB (98,241 on
+  ``6e8597a``'s stages, 93,566 on ``c6ecacf``'s). 546 of the markers in
+  its report stand over ``u_sram_l2_2`` and ``u_sram_l2_3`` (403 on M6).
+  That build's pass 0 report was overwritten by its later passes, so there
+  is no figure to set beside it.
+
+- Pass 1: 25,739 violations in 38 min 26 s, peak 40.8 GB (25,696 in
+  ``6e8597a``'s report).
+- Rounds from the pass 1 snapshot in a second session: the incremental
+  pass left 25,229 in 1,160 s (27,289 on ``6e8597a``'s stages). Round 1's
+  first four repair passes then left 4,506, 2,137, 1,673 and 1,309
+  (``6e8597a``'s fourth: 1,448).
+- After that fourth pass, 892 of the 1,309 markers stand over
+  ``u_sram_l2_2`` and ``u_sram_l2_3`` (832 of 1,448 on ``6e8597a``'s
+  fourth pass), and 382 in the window builder's cluster (583).
+
+So the single-cut stacks have not cleared the west SRAMs: at the same
+pass the count there is no lower. The cause of that hot spot is not the
+pads alone, and is still not known. The route was stopped by hand after
+that pass, at the end of the session, with no checkpoint; the next run
+goes on from the pass 1 snapshot.

@@ -53,9 +53,11 @@ stacks one cut a layer on the M6 and M7 tracks, with one-track pads
 checked at each of the 5,924 stacks, which leaves 1,288 free M6 tracks
 over the two west SRAMs against 1,198. `make top` at `90d5845` reran from
 the grid stage: global route without overflow (34 min 29 s), -21.3 ps,
-TNS -288 ps and hold +3.2 ps after its repair; the router's schedule was
-running when this status was written. The sign-off DRC has not yet seen
-the new stacks.
+TNS -288 ps and hold +3.2 ps after its repair. Its route, stopped by hand
+after four repair passes (1,309 violations against 1,448 at that pass on
+`6e8597a`'s stages), still had 892 markers over the west SRAMs (832 on
+`6e8597a`'s), so the pads alone do not explain that hot spot. The sign-off
+DRC has not yet seen the new stacks.
 
 `make top` (flow of `a2610c0`, RTL of `c6ecacf`) rebuilt the top from synthesis with the changed RTL and took it
 to GDS (`runs/top_fixed_port.rst`): clock tree -39.7
@@ -144,12 +146,11 @@ Open (each miss of a sign-off check is a row of `signoff/pending`):
 - The top's route of `6e8597a` (two sessions, schedule to pass 1) ended
   at its deadline with 861 violations after 11 repair passes, falling by
   1 to 5% a pass at the end (`runs/top_two_session_route.rst`). 732 of
-  them stand over `u_sram_l2_2` and `u_sram_l2_3` (615 on M6), traced to
-  the off-grid pads of that build's supply stacks; the single-cut stacks
-  of `90d5845` are in `make top`, whose route had not ended when this
-  status was written. Neither their effect on the route nor their pass
-  in the sign-off DRC and drop checks is known yet
-  (`runs/top_single_cut_stacks.rst`).
+  them stand over `u_sram_l2_2` and `u_sram_l2_3` (615 on M6). The
+  single-cut stacks of `90d5845`, made for those markers, did not lower
+  the count there at the fourth repair pass (892 against 832); the cause
+  is not known (`runs/top_single_cut_stacks.rst`). The new stacks have
+  not been through the sign-off DRC and drop checks.
 - The ECO's cell edits have not run since `b6f779b` (placement padding at
   their legalisation, against DRT-1231 stops at scan pins) and `83baf4f`
   (a DRT-0206 stop now strips the broken nets and starts again); this
